@@ -158,6 +158,18 @@ $(SLICE)/reports/check.txt: $(call stamp,$(SLICE)/$(SLICE_PLACED_STAGE).def flow
 		|| { cat $@; exit 1; }
 	cat $@
 
+# The check must fail on the placed slice with every logic cell turned SLVT, on that item alone.
+$(BUILD)/check/all_slvt.def: $(SLICE)/$(SLICE_PLACED_STAGE).def tests/cases/all_slvt/generate.sh
+	@mkdir -p $(@D)
+	tests/cases/all_slvt/generate.sh $< $@
+	cp $(SLICE)/2_floorplan.def $(@D)/2_floorplan.def
+
+slvt-check-test: $(BUILD)/check/all_slvt.def flow/check/floorplan_check.tcl
+	if LEFS="$(LEFS)" CHECK_LEVEL=vbw_slice CHECK_DEF=$< $(CHECK) flow/check/floorplan_check.tcl \
+		> $(BUILD)/check/all_slvt.txt; then cat $(BUILD)/check/all_slvt.txt; exit 1; fi
+	cat $(BUILD)/check/all_slvt.txt
+	grep -q '^FAIL slvt ' $(BUILD)/check/all_slvt.txt && [ "$$(grep -c '^FAIL' $(BUILD)/check/all_slvt.txt)" -eq 1 ]
+
 # Flow gate
 # The last database of the flow against the rules that CI holds every landing to. The gate reads the DEF
 # that the stage writes beside its database.
@@ -217,8 +229,9 @@ slice-signoff: $(SLICE)/9_final.def $(SLICE)/9_final.gds
 
 .PHONY: slice slice-synth slice-floorplan slice-grid slice-scan slice-global slice-placed slice-clock \
 	slice-groute slice-route slice-eco slice-final slice-gds slice-views slice-picture slice-check \
-	slice-design slice-early slice-timing slice-signoff slice-gate flow-gate-test
+	slice-design slice-early slice-timing slice-signoff slice-gate flow-gate-test slvt-check-test
 
 # Other levels and the protocol models
 include flow/vbw_cluster/rules.mk
+include tests/scan/rules.mk
 -include model/murphi/model.mk

@@ -441,6 +441,23 @@ result chains [expr {[llength $faults] == 0}] \
   [expr {[llength $faults] ? "[llength $faults] faults, such as [lindex $faults 0]" :
     "$own_chains chains of [dict size $on_chain] flops, one clock each, [lrange $lengths 0 $own_chains-1] flops$slice_note"}]
 
+# Threshold mix
+# SLVT stands for at most 28% of the logic cells, taps and fill aside. At the cluster these are the spine's, since
+# each slice is held to the same share at its own level.
+set logic 0
+set slvt 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  incr logic
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {$logic > 0 ? 100.0 * $slvt / $logic : 100.0}]
+result slvt [expr {$logic > 0 && $share <= 28.0}] \
+  [format "%d of %d logic cells SLVT, %.1f%% (at most 28%%)" $slvt $logic $share]
+
 # Routing layers
 # Signals stay on M1 to M6 at both levels, and only the cluster's supply nets reach M7 to M9.
 proc layer_number {name} {
