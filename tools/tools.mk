@@ -22,6 +22,10 @@ GDS_MERGE := $(PYTHON_EXE)
 # Floorplan and scan targets, checked in the open OpenROAD build
 CHECK := openroad -exit -no_init -no_splash -threads 1
 
+# Flat timing across the levels, in the place-and-route tool's timer, which reads the slices' parasitics
+# onto their instances (read_spef -path)
+FLAT_TIMING := $(ROUTER_TOOL) -exit -no_init -no_splash -threads 4
+
 # Sign-off
 SIGNOFF := signoff
 
