@@ -94,10 +94,10 @@ SLICE_BACKEND := flow/lib/backend.tcl $(SLICE_COMMON)
 $(SLICE)/7_clock.odb: $(call stamp,$(SLICE)/6_placed.odb flow/lib/clock.tcl $(SLICE_FLOW)/clock.tcl $(SLICE_BACKEND))
 $(SLICE)/8_groute.odb: $(call stamp,$(SLICE)/7_clock.odb flow/lib/groute.tcl $(SLICE_BACKEND))
 $(SLICE)/8_route.odb: $(call stamp,$(SLICE)/8_groute.odb flow/lib/route.tcl $(SLICE_BACKEND))
-$(SLICE)/8_eco.odb: $(call stamp,$(SLICE)/8_route.odb $(SLICE_FLOW)/eco.tcl $(SLICE_BACKEND))
+$(SLICE)/8_eco.odb: $(call stamp,$(SLICE)/8_route.odb flow/lib/eco.tcl $(SLICE_BACKEND))
 $(SLICE)/9_final.odb: $(call stamp,$(SLICE)/8_eco.odb flow/lib/final.tcl $(SLICE_BACKEND))
 
-slice_stage_script = $(if $(filter eco,$(1)),$(SLICE_FLOW)/eco.tcl,flow/lib/$(1).tcl)
+slice_stage_script = flow/lib/$(1).tcl
 
 $(SLICE)/%.odb: | $(SLOW_LIBERTY) $(FAST_LIBERTY)
 	@mkdir -p $(SLICE)/logs $(SLICE)/reports
@@ -234,4 +234,10 @@ slice-signoff: $(SLICE)/9_final.def $(SLICE)/9_final.gds
 # Other levels and the protocol models
 include flow/vbw_cluster/rules.mk
 include tests/scan/rules.mk
+include flow/check/flat.mk
 -include model/murphi/model.mk
+
+# Release: every level from the checkout to GDS, the sign-off command at each level, and the project's own checks
+signoff:
+	tests/signoff.sh
+.PHONY: signoff

@@ -89,6 +89,7 @@ proc port_registers {} {
     if {[get_property $pin is_port]} continue
     set cell [get_cells -of_objects $pin]
     if {[llength [get_pins -quiet [get_full_name $cell]/GCLK]]} continue
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
     dict set registers [get_full_name $cell] 1
   }
   dict keys $registers

@@ -26,7 +26,12 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# A block may raise the hold repair's cap on new buffers, which is a fifth of its cells by default.
+set hold_options {}
+if {[info exists hold_buffer_percent]} {
+  set hold_options [list -max_buffer_percent $hold_buffer_percent]
+}
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 
 # Timing behind the tree

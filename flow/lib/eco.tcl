@@ -1,4 +1,4 @@
-# vbw_slice ECO on the routed database
+# ECO on the routed database
 source flow/lib/setup.tcl
 source flow/lib/backend.tcl
 source flow/lib/report.tcl

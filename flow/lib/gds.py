@@ -22,8 +22,11 @@ def main(def_path, gds_path):
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
             cell.clear()
+    # A hardened block's GDS holds its own copies of the standard cells, which replace the same ones.
+    cell_options = db.LoadLayoutOptions()
+    cell_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     for gds in os.environ["CELL_GDS"].split():
-        layout.read(gds)
+        layout.read(gds, cell_options)
 
     missing = set()
     for index in top.called_cells():

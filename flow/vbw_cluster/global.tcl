@@ -68,7 +68,7 @@ dict for {clock chains} $chains_of {
     lappend lengths "$chain:[llength $stripe]"
   }
 }
-set file [open $reports/$stage.txt w]
+set file [open $reports/$stage.txt a]
 puts $file "spine scan chains [llength $lengths], chain:flops $lengths"
 close $file
 

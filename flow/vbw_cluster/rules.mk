@@ -5,19 +5,24 @@ CLUSTER_FLOW := flow/vbw_cluster
 CLUSTER_SDC := constraints/vbw_cluster.sdc
 CLUSTER_JSON := designs/vbw_cluster.json
 CLUSTER_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CLUSTER_JSON)"))["files"]))')
-CLUSTER_VIEW_STAGE ?= 6_placed
+CLUSTER_PLACED_STAGE ?= 6_placed
+CLUSTER_VIEW_STAGE ?= 9_final
 
 # Slice views
 # Synthesis and layout see each slice as its abstract and its slow timing view. rtl/vbw_slice.sv stays out of
 # synthesis, so the instances bind to that view.
 SLICE_LEF ?= $(SLICE)/views/vbw_slice.lef
 SLICE_LIB ?= $(SLICE)/views/vbw_slice_slow.lib
+SLICE_FAST_LIB ?= $(SLICE)/views/vbw_slice_fast.lib
 CLUSTER_SYNTH_RTL := $(filter-out rtl/vbw_slice.sv,$(CLUSTER_RTL))
 CLUSTER_LEFS := $(LEFS) $(SLICE_LEF)
 CLUSTER_LIBERTY := $(SLOW_LIBERTY) $(SLICE_LIB)
+CLUSTER_FAST_LIBERTY := $(FAST_LIBERTY) $(SLICE_FAST_LIB)
 CLUSTER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(CLUSTER_LEFS)" LIBERTY="$(CLUSTER_LIBERTY)" \
+	FAST_LIBERTY="$(CLUSTER_FAST_LIBERTY)" \
 	FLOW_HOOKS=$(ROUTER_HOOKS) THREADS=$(THREADS) BLOCK=vbw_cluster BUILD_DIR=$(CLUSTER) SDC=$(CLUSTER_SDC)
 CLUSTER_COMMON := $(FLOW_LIB) $(CLUSTER_FLOW)/setup.tcl $(CLUSTER_SDC) $(TOOL_FILES) $(SLICE_LEF) $(SLICE_LIB)
+CLUSTER_BACKEND := flow/lib/backend.tcl $(CLUSTER_COMMON) $(SLICE_FAST_LIB)
 
 $(call settings,$(CLUSTER)/synth.settings,$(CLUSTER_SYNTH_RTL) $(SLICE_LIB))
 
@@ -42,15 +47,41 @@ $(CLUSTER)/5_global.odb: $(call stamp,$(CLUSTER)/4_scan.odb $(CLUSTER_FLOW)/glob
 	$(CLUSTER_COMMON))
 $(CLUSTER)/6_placed.odb: $(call stamp,$(CLUSTER)/5_global.odb flow/lib/placed.tcl $(CLUSTER_COMMON))
 
+
+# Stages behind the clock tree time the slow and fast corners together.
+$(CLUSTER)/7_clock.odb: $(call stamp,$(CLUSTER)/6_placed.odb flow/lib/clock.tcl $(CLUSTER_FLOW)/clock.tcl \
+	$(CLUSTER_BACKEND))
+$(CLUSTER)/8_groute.odb: $(call stamp,$(CLUSTER)/7_clock.odb flow/lib/groute.tcl $(CLUSTER_BACKEND))
+$(CLUSTER)/8_route.odb: $(call stamp,$(CLUSTER)/8_groute.odb flow/lib/route.tcl $(CLUSTER_BACKEND))
+$(CLUSTER)/8_eco.odb: $(call stamp,$(CLUSTER)/8_route.odb flow/lib/eco.tcl $(CLUSTER_BACKEND))
+$(CLUSTER)/9_final.odb: $(call stamp,$(CLUSTER)/8_eco.odb flow/lib/final.tcl $(CLUSTER_BACKEND))
+
 cluster_stage_script = $(if $(filter global,$(1)),$(CLUSTER_FLOW)/global.tcl,flow/lib/$(1).tcl)
 
-$(CLUSTER)/%.odb: | $(SLOW_LIBERTY)
+$(CLUSTER)/%.odb: | $(SLOW_LIBERTY) $(FAST_LIBERTY)
 	@mkdir -p $(CLUSTER)/logs $(CLUSTER)/reports
 	$(CLUSTER_ENV) NETLIST=$(CLUSTER_NETLIST) STAGE=$* $(ROUTER) -log $(CLUSTER)/logs/$*.log \
 		$(call cluster_stage_script,$(word 2,$(subst _, ,$*))) > /dev/null
 	[ ! -f $(CLUSTER)/reports/$*.txt ] || cat $(CLUSTER)/reports/$*.txt
 
 $(CLUSTER)/%.def: $(CLUSTER)/%.odb ;
+
+# The final stage also writes the routed netlist and its parasitics.
+$(CLUSTER)/9_final.v $(CLUSTER)/9_final.spef: $(CLUSTER)/9_final.odb ;
+
+# GDS: the final DEF's wires, with the cells' and the slices' own layouts merged in KLayout
+$(CLUSTER)/9_final.gds: $(call stamp,$(CLUSTER)/9_final.def flow/lib/gds.py $(SLICE)/9_final.gds)
+	LEFS="$(CLUSTER_LEFS)" CELL_GDS="$(CELL_GDS) $(SLICE)/9_final.gds" LAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(GDS_MERGE) flow/lib/gds.py $(CLUSTER)/9_final.def $@ > $(CLUSTER)/logs/gds.log 2>&1 \
+		|| { tail $(CLUSTER)/logs/gds.log; exit 1; }
+	tail -3 $(CLUSTER)/logs/gds.log
+
+# Hand-off views: the routed netlist, its parasitics and the func-mode constraints, with an abstract
+CLUSTER_VIEWS := $(CLUSTER)/views
+$(CLUSTER_VIEWS)/vbw_cluster.v: $(call stamp,$(CLUSTER)/9_final.odb $(CLUSTER)/9_final.spef flow/lib/views.tcl \
+		$(CLUSTER_COMMON))
+	@mkdir -p $(CLUSTER_VIEWS)
+	$(CLUSTER_ENV) STAGE=views SOURCE_STAGE=9_final $(ROUTER) -log $(CLUSTER)/logs/views.log flow/lib/views.tcl > /dev/null
 
 # Layout picture
 $(CLUSTER)/%.png: $(CLUSTER)/%.def flow/lib/picture.tcl
@@ -62,13 +93,13 @@ cluster-sources: $(CLUSTER)/3_grid.def flow/vbw_cluster/power_sources.py
 
 # Floorplan and scan targets
 CHECK ?= openroad -exit -no_init -no_splash -threads 1
-$(CLUSTER)/reports/check.txt: $(CLUSTER)/$(CLUSTER_VIEW_STAGE).def flow/check/floorplan_check.tcl
+$(CLUSTER)/reports/check.txt: $(CLUSTER)/$(CLUSTER_PLACED_STAGE).def flow/check/floorplan_check.tcl
 	LEFS="$(CLUSTER_LEFS)" CHECK_LEVEL=vbw_cluster CHECK_DEF=$< $(CHECK) flow/check/floorplan_check.tcl > $@ \
 		|| { cat $@; exit 1; }
 	cat $@
 
 # The check must fail on a placed cluster with one slice turned.
-$(CLUSTER)/tests/turned_slice.def: $(CLUSTER)/$(CLUSTER_VIEW_STAGE).def tests/cases/turned_slice/generate.tcl
+$(CLUSTER)/tests/turned_slice.def: $(CLUSTER)/$(CLUSTER_PLACED_STAGE).def tests/cases/turned_slice/generate.tcl
 	@mkdir -p $(@D)
 	LEFS="$(CLUSTER_LEFS)" PLACED_DEF=$< BAD_DEF=$@ $(CHECK) tests/cases/turned_slice/generate.tcl \
 		> $(CLUSTER)/logs/turned_slice.log 2>&1
@@ -79,10 +110,11 @@ cluster-check-test: $(CLUSTER)/tests/turned_slice.def flow/check/floorplan_check
 	cat $(CLUSTER)/tests/turned_slice.txt
 	grep -q '^FAIL orientation .*slice 5 is R0' $(CLUSTER)/tests/turned_slice.txt
 
-# Flow gate, on the placed cluster until it routes
+# Flow gate, on the routed cluster
 CLUSTER_GATE_ENV = LEFS="$(CLUSTER_LEFS)" LIBERTY="$(CLUSTER_LIBERTY)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	GATE_LEVEL=vbw_cluster GATE_SDC=$(CLUSTER_SDC) GATE_ROUTED=no \
-	GATE_REPORT=$(CLUSTER)/reports/$(CLUSTER_VIEW_STAGE).txt GATE_PENDING=signoff/pending
+	GATE_LEVEL=vbw_cluster GATE_SDC=$(CLUSTER_SDC) GATE_ROUTED=yes \
+	GATE_REPORT=$(CLUSTER)/reports/$(CLUSTER_VIEW_STAGE).txt GATE_ROUTE_REPORTS="$(CLUSTER)/reports/8_route.txt $(CLUSTER)/reports/8_eco.txt" \
+	GATE_PENDING=signoff/pending
 
 cluster-gate: $(CLUSTER)/$(CLUSTER_VIEW_STAGE).odb $(GATE_SCRIPT) | $(SLOW_LIBERTY)
 	@mkdir -p $(GATE)
@@ -96,15 +128,23 @@ cluster-grid: $(CLUSTER)/3_grid.odb
 cluster-scan: $(CLUSTER)/4_scan.odb
 cluster-global: $(CLUSTER)/5_global.odb
 cluster-placed: $(CLUSTER)/6_placed.odb
+cluster-clock: $(CLUSTER)/7_clock.odb
+cluster-groute: $(CLUSTER)/8_groute.odb
+cluster-route: $(CLUSTER)/8_route.odb
+cluster-eco: $(CLUSTER)/8_eco.odb
+cluster-final: $(CLUSTER)/9_final.odb
+cluster-gds: $(CLUSTER)/9_final.gds
+cluster-views: $(CLUSTER_VIEWS)/vbw_cluster.v
 cluster-picture: $(CLUSTER)/$(CLUSTER_VIEW_STAGE).png
 cluster-check: $(CLUSTER)/reports/check.txt
-cluster: cluster-placed cluster-picture cluster-check
+cluster: cluster-final cluster-gds cluster-views cluster-picture cluster-check
 
 # Sign-off of the cluster
 cluster-design:
 	$(SIGNOFF) run signoff/vbw_cluster.toml --only lock,design
-cluster-early: $(CLUSTER)/$(CLUSTER_VIEW_STAGE).def
+cluster-early: $(CLUSTER)/$(CLUSTER_PLACED_STAGE).def
 	$(SIGNOFF) run signoff/vbw_cluster.toml --early $<
 
 .PHONY: cluster cluster-synth cluster-floorplan cluster-grid cluster-scan cluster-global cluster-placed \
+	cluster-clock cluster-groute cluster-route cluster-eco cluster-final cluster-gds cluster-views \
 	cluster-picture cluster-check cluster-check-test cluster-sources cluster-design cluster-early cluster-gate

@@ -21,3 +21,24 @@ set synchronizer_first_stage *first_stage*
 # Placement
 # The spine is mostly wire, so its cells spread along the links at a low density.
 set place_density 0.5
+
+# Clock tree
+# The trunk climbs the spine on M5. The slices' clock pins count with their own insertion delay, which their
+# timing view gives, so the tree balances the slices' registers against the spine's.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_skew 25
+set clock_slew 50
+
+# Timing repair
+set setup_margin 5
+set hold_margin 4
+# Every port path and every path between the spine and a slice crosses a clock tree of about 900 ps, whose
+# 5% derates leave hold short by up to 90 ps at the quad and AXI4 inputs, so hold repair needs more buffers
+# than its default cap.
+set hold_buffer_percent 50
+
+# Routing
+set route_layers {M2 M6}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
