@@ -84,682 +84,682 @@ reason = "held by the core side while the acknowledge is up, and taken by the fa
 
 [power]
 # Bump feed points, written by flow/vbw_cluster/power_sources.py from the grid stage's DEF
-# 8 columns by 21 rows of bumps on a 50 um pitch, die 424.224 x 1064.340 um
+# 8 columns by 21 rows of bumps on a 50 um pitch, die 424.548 x 1064.340 um
 sources.VDD = [
-  ["M9", 31.112, 32.170],
-  ["M9", 35.112, 32.170],
-  ["M9", 39.112, 32.170],
-  ["M9", 43.112, 32.170],
-  ["M9", 31.112, 82.170],
-  ["M9", 35.112, 82.170],
-  ["M9", 39.112, 82.170],
-  ["M9", 43.112, 82.170],
-  ["M9", 31.112, 132.170],
-  ["M9", 35.112, 132.170],
-  ["M9", 39.112, 132.170],
-  ["M9", 43.112, 132.170],
-  ["M9", 31.112, 182.170],
-  ["M9", 35.112, 182.170],
-  ["M9", 39.112, 182.170],
-  ["M9", 43.112, 182.170],
-  ["M9", 31.112, 232.170],
-  ["M9", 35.112, 232.170],
-  ["M9", 39.112, 232.170],
-  ["M9", 43.112, 232.170],
-  ["M9", 31.112, 282.170],
-  ["M9", 35.112, 282.170],
-  ["M9", 39.112, 282.170],
-  ["M9", 43.112, 282.170],
-  ["M9", 31.112, 332.170],
-  ["M9", 35.112, 332.170],
-  ["M9", 39.112, 332.170],
-  ["M9", 43.112, 332.170],
-  ["M9", 31.112, 382.170],
-  ["M9", 35.112, 382.170],
-  ["M9", 39.112, 382.170],
-  ["M9", 43.112, 382.170],
-  ["M9", 31.112, 432.170],
-  ["M9", 35.112, 432.170],
-  ["M9", 39.112, 432.170],
-  ["M9", 43.112, 432.170],
-  ["M9", 31.112, 482.170],
-  ["M9", 35.112, 482.170],
-  ["M9", 39.112, 482.170],
-  ["M9", 43.112, 482.170],
-  ["M9", 31.112, 532.170],
-  ["M9", 35.112, 532.170],
-  ["M9", 39.112, 532.170],
-  ["M9", 43.112, 532.170],
-  ["M9", 31.112, 582.170],
-  ["M9", 35.112, 582.170],
-  ["M9", 39.112, 582.170],
-  ["M9", 43.112, 582.170],
-  ["M9", 31.112, 632.170],
-  ["M9", 35.112, 632.170],
-  ["M9", 39.112, 632.170],
-  ["M9", 43.112, 632.170],
-  ["M9", 31.112, 682.170],
-  ["M9", 35.112, 682.170],
-  ["M9", 39.112, 682.170],
-  ["M9", 43.112, 682.170],
-  ["M9", 31.112, 732.170],
-  ["M9", 35.112, 732.170],
-  ["M9", 39.112, 732.170],
-  ["M9", 43.112, 732.170],
-  ["M9", 31.112, 782.170],
-  ["M9", 35.112, 782.170],
-  ["M9", 39.112, 782.170],
-  ["M9", 43.112, 782.170],
-  ["M9", 31.112, 832.170],
-  ["M9", 35.112, 832.170],
-  ["M9", 39.112, 832.170],
-  ["M9", 43.112, 832.170],
-  ["M9", 31.112, 882.170],
-  ["M9", 35.112, 882.170],
-  ["M9", 39.112, 882.170],
-  ["M9", 43.112, 882.170],
-  ["M9", 31.112, 932.170],
-  ["M9", 35.112, 932.170],
-  ["M9", 39.112, 932.170],
-  ["M9", 43.112, 932.170],
-  ["M9", 31.112, 982.170],
-  ["M9", 35.112, 982.170],
-  ["M9", 39.112, 982.170],
-  ["M9", 43.112, 982.170],
-  ["M9", 31.112, 1032.170],
-  ["M9", 35.112, 1032.170],
-  ["M9", 39.112, 1032.170],
-  ["M9", 43.112, 1032.170],
-  ["M9", 131.112, 32.170],
-  ["M9", 135.112, 32.170],
-  ["M9", 139.112, 32.170],
-  ["M9", 143.112, 32.170],
-  ["M9", 131.112, 82.170],
-  ["M9", 135.112, 82.170],
-  ["M9", 139.112, 82.170],
-  ["M9", 143.112, 82.170],
-  ["M9", 131.112, 132.170],
-  ["M9", 135.112, 132.170],
-  ["M9", 139.112, 132.170],
-  ["M9", 143.112, 132.170],
-  ["M9", 131.112, 182.170],
-  ["M9", 135.112, 182.170],
-  ["M9", 139.112, 182.170],
-  ["M9", 143.112, 182.170],
-  ["M9", 131.112, 232.170],
-  ["M9", 135.112, 232.170],
-  ["M9", 139.112, 232.170],
-  ["M9", 143.112, 232.170],
-  ["M9", 131.112, 282.170],
-  ["M9", 135.112, 282.170],
-  ["M9", 139.112, 282.170],
-  ["M9", 143.112, 282.170],
-  ["M9", 131.112, 332.170],
-  ["M9", 135.112, 332.170],
-  ["M9", 139.112, 332.170],
-  ["M9", 143.112, 332.170],
-  ["M9", 131.112, 382.170],
-  ["M9", 135.112, 382.170],
-  ["M9", 139.112, 382.170],
-  ["M9", 143.112, 382.170],
-  ["M9", 131.112, 432.170],
-  ["M9", 135.112, 432.170],
-  ["M9", 139.112, 432.170],
-  ["M9", 143.112, 432.170],
-  ["M9", 131.112, 482.170],
-  ["M9", 135.112, 482.170],
-  ["M9", 139.112, 482.170],
-  ["M9", 143.112, 482.170],
-  ["M9", 131.112, 532.170],
-  ["M9", 135.112, 532.170],
-  ["M9", 139.112, 532.170],
-  ["M9", 143.112, 532.170],
-  ["M9", 131.112, 582.170],
-  ["M9", 135.112, 582.170],
-  ["M9", 139.112, 582.170],
-  ["M9", 143.112, 582.170],
-  ["M9", 131.112, 632.170],
-  ["M9", 135.112, 632.170],
-  ["M9", 139.112, 632.170],
-  ["M9", 143.112, 632.170],
-  ["M9", 131.112, 682.170],
-  ["M9", 135.112, 682.170],
-  ["M9", 139.112, 682.170],
-  ["M9", 143.112, 682.170],
-  ["M9", 131.112, 732.170],
-  ["M9", 135.112, 732.170],
-  ["M9", 139.112, 732.170],
-  ["M9", 143.112, 732.170],
-  ["M9", 131.112, 782.170],
-  ["M9", 135.112, 782.170],
-  ["M9", 139.112, 782.170],
-  ["M9", 143.112, 782.170],
-  ["M9", 131.112, 832.170],
-  ["M9", 135.112, 832.170],
-  ["M9", 139.112, 832.170],
-  ["M9", 143.112, 832.170],
-  ["M9", 131.112, 882.170],
-  ["M9", 135.112, 882.170],
-  ["M9", 139.112, 882.170],
-  ["M9", 143.112, 882.170],
-  ["M9", 131.112, 932.170],
-  ["M9", 135.112, 932.170],
-  ["M9", 139.112, 932.170],
-  ["M9", 143.112, 932.170],
-  ["M9", 131.112, 982.170],
-  ["M9", 135.112, 982.170],
-  ["M9", 139.112, 982.170],
-  ["M9", 143.112, 982.170],
-  ["M9", 131.112, 1032.170],
-  ["M9", 135.112, 1032.170],
-  ["M9", 139.112, 1032.170],
-  ["M9", 143.112, 1032.170],
-  ["M9", 231.112, 32.170],
-  ["M9", 235.112, 32.170],
-  ["M9", 239.112, 32.170],
-  ["M9", 243.112, 32.170],
-  ["M9", 231.112, 82.170],
-  ["M9", 235.112, 82.170],
-  ["M9", 239.112, 82.170],
-  ["M9", 243.112, 82.170],
-  ["M9", 231.112, 132.170],
-  ["M9", 235.112, 132.170],
-  ["M9", 239.112, 132.170],
-  ["M9", 243.112, 132.170],
-  ["M9", 231.112, 182.170],
-  ["M9", 235.112, 182.170],
-  ["M9", 239.112, 182.170],
-  ["M9", 243.112, 182.170],
-  ["M9", 231.112, 232.170],
-  ["M9", 235.112, 232.170],
-  ["M9", 239.112, 232.170],
-  ["M9", 243.112, 232.170],
-  ["M9", 231.112, 282.170],
-  ["M9", 235.112, 282.170],
-  ["M9", 239.112, 282.170],
-  ["M9", 243.112, 282.170],
-  ["M9", 231.112, 332.170],
-  ["M9", 235.112, 332.170],
-  ["M9", 239.112, 332.170],
-  ["M9", 243.112, 332.170],
-  ["M9", 231.112, 382.170],
-  ["M9", 235.112, 382.170],
-  ["M9", 239.112, 382.170],
-  ["M9", 243.112, 382.170],
-  ["M9", 231.112, 432.170],
-  ["M9", 235.112, 432.170],
-  ["M9", 239.112, 432.170],
-  ["M9", 243.112, 432.170],
-  ["M9", 231.112, 482.170],
-  ["M9", 235.112, 482.170],
-  ["M9", 239.112, 482.170],
-  ["M9", 243.112, 482.170],
-  ["M9", 231.112, 532.170],
-  ["M9", 235.112, 532.170],
-  ["M9", 239.112, 532.170],
-  ["M9", 243.112, 532.170],
-  ["M9", 231.112, 582.170],
-  ["M9", 235.112, 582.170],
-  ["M9", 239.112, 582.170],
-  ["M9", 243.112, 582.170],
-  ["M9", 231.112, 632.170],
-  ["M9", 235.112, 632.170],
-  ["M9", 239.112, 632.170],
-  ["M9", 243.112, 632.170],
-  ["M9", 231.112, 682.170],
-  ["M9", 235.112, 682.170],
-  ["M9", 239.112, 682.170],
-  ["M9", 243.112, 682.170],
-  ["M9", 231.112, 732.170],
-  ["M9", 235.112, 732.170],
-  ["M9", 239.112, 732.170],
-  ["M9", 243.112, 732.170],
-  ["M9", 231.112, 782.170],
-  ["M9", 235.112, 782.170],
-  ["M9", 239.112, 782.170],
-  ["M9", 243.112, 782.170],
-  ["M9", 231.112, 832.170],
-  ["M9", 235.112, 832.170],
-  ["M9", 239.112, 832.170],
-  ["M9", 243.112, 832.170],
-  ["M9", 231.112, 882.170],
-  ["M9", 235.112, 882.170],
-  ["M9", 239.112, 882.170],
-  ["M9", 243.112, 882.170],
-  ["M9", 231.112, 932.170],
-  ["M9", 235.112, 932.170],
-  ["M9", 239.112, 932.170],
-  ["M9", 243.112, 932.170],
-  ["M9", 231.112, 982.170],
-  ["M9", 235.112, 982.170],
-  ["M9", 239.112, 982.170],
-  ["M9", 243.112, 982.170],
-  ["M9", 231.112, 1032.170],
-  ["M9", 235.112, 1032.170],
-  ["M9", 239.112, 1032.170],
-  ["M9", 243.112, 1032.170],
-  ["M9", 331.112, 32.170],
-  ["M9", 335.112, 32.170],
-  ["M9", 339.112, 32.170],
-  ["M9", 343.112, 32.170],
-  ["M9", 331.112, 82.170],
-  ["M9", 335.112, 82.170],
-  ["M9", 339.112, 82.170],
-  ["M9", 343.112, 82.170],
-  ["M9", 331.112, 132.170],
-  ["M9", 335.112, 132.170],
-  ["M9", 339.112, 132.170],
-  ["M9", 343.112, 132.170],
-  ["M9", 331.112, 182.170],
-  ["M9", 335.112, 182.170],
-  ["M9", 339.112, 182.170],
-  ["M9", 343.112, 182.170],
-  ["M9", 331.112, 232.170],
-  ["M9", 335.112, 232.170],
-  ["M9", 339.112, 232.170],
-  ["M9", 343.112, 232.170],
-  ["M9", 331.112, 282.170],
-  ["M9", 335.112, 282.170],
-  ["M9", 339.112, 282.170],
-  ["M9", 343.112, 282.170],
-  ["M9", 331.112, 332.170],
-  ["M9", 335.112, 332.170],
-  ["M9", 339.112, 332.170],
-  ["M9", 343.112, 332.170],
-  ["M9", 331.112, 382.170],
-  ["M9", 335.112, 382.170],
-  ["M9", 339.112, 382.170],
-  ["M9", 343.112, 382.170],
-  ["M9", 331.112, 432.170],
-  ["M9", 335.112, 432.170],
-  ["M9", 339.112, 432.170],
-  ["M9", 343.112, 432.170],
-  ["M9", 331.112, 482.170],
-  ["M9", 335.112, 482.170],
-  ["M9", 339.112, 482.170],
-  ["M9", 343.112, 482.170],
-  ["M9", 331.112, 532.170],
-  ["M9", 335.112, 532.170],
-  ["M9", 339.112, 532.170],
-  ["M9", 343.112, 532.170],
-  ["M9", 331.112, 582.170],
-  ["M9", 335.112, 582.170],
-  ["M9", 339.112, 582.170],
-  ["M9", 343.112, 582.170],
-  ["M9", 331.112, 632.170],
-  ["M9", 335.112, 632.170],
-  ["M9", 339.112, 632.170],
-  ["M9", 343.112, 632.170],
-  ["M9", 331.112, 682.170],
-  ["M9", 335.112, 682.170],
-  ["M9", 339.112, 682.170],
-  ["M9", 343.112, 682.170],
-  ["M9", 331.112, 732.170],
-  ["M9", 335.112, 732.170],
-  ["M9", 339.112, 732.170],
-  ["M9", 343.112, 732.170],
-  ["M9", 331.112, 782.170],
-  ["M9", 335.112, 782.170],
-  ["M9", 339.112, 782.170],
-  ["M9", 343.112, 782.170],
-  ["M9", 331.112, 832.170],
-  ["M9", 335.112, 832.170],
-  ["M9", 339.112, 832.170],
-  ["M9", 343.112, 832.170],
-  ["M9", 331.112, 882.170],
-  ["M9", 335.112, 882.170],
-  ["M9", 339.112, 882.170],
-  ["M9", 343.112, 882.170],
-  ["M9", 331.112, 932.170],
-  ["M9", 335.112, 932.170],
-  ["M9", 339.112, 932.170],
-  ["M9", 343.112, 932.170],
-  ["M9", 331.112, 982.170],
-  ["M9", 335.112, 982.170],
-  ["M9", 339.112, 982.170],
-  ["M9", 343.112, 982.170],
-  ["M9", 331.112, 1032.170],
-  ["M9", 335.112, 1032.170],
-  ["M9", 339.112, 1032.170],
-  ["M9", 343.112, 1032.170],
+  ["M9", 31.274, 32.170],
+  ["M9", 35.274, 32.170],
+  ["M9", 39.274, 32.170],
+  ["M9", 43.274, 32.170],
+  ["M9", 31.274, 82.170],
+  ["M9", 35.274, 82.170],
+  ["M9", 39.274, 82.170],
+  ["M9", 43.274, 82.170],
+  ["M9", 31.274, 132.170],
+  ["M9", 35.274, 132.170],
+  ["M9", 39.274, 132.170],
+  ["M9", 43.274, 132.170],
+  ["M9", 31.274, 182.170],
+  ["M9", 35.274, 182.170],
+  ["M9", 39.274, 182.170],
+  ["M9", 43.274, 182.170],
+  ["M9", 31.274, 232.170],
+  ["M9", 35.274, 232.170],
+  ["M9", 39.274, 232.170],
+  ["M9", 43.274, 232.170],
+  ["M9", 31.274, 282.170],
+  ["M9", 35.274, 282.170],
+  ["M9", 39.274, 282.170],
+  ["M9", 43.274, 282.170],
+  ["M9", 31.274, 332.170],
+  ["M9", 35.274, 332.170],
+  ["M9", 39.274, 332.170],
+  ["M9", 43.274, 332.170],
+  ["M9", 31.274, 382.170],
+  ["M9", 35.274, 382.170],
+  ["M9", 39.274, 382.170],
+  ["M9", 43.274, 382.170],
+  ["M9", 31.274, 432.170],
+  ["M9", 35.274, 432.170],
+  ["M9", 39.274, 432.170],
+  ["M9", 43.274, 432.170],
+  ["M9", 31.274, 482.170],
+  ["M9", 35.274, 482.170],
+  ["M9", 39.274, 482.170],
+  ["M9", 43.274, 482.170],
+  ["M9", 31.274, 532.170],
+  ["M9", 35.274, 532.170],
+  ["M9", 39.274, 532.170],
+  ["M9", 43.274, 532.170],
+  ["M9", 31.274, 582.170],
+  ["M9", 35.274, 582.170],
+  ["M9", 39.274, 582.170],
+  ["M9", 43.274, 582.170],
+  ["M9", 31.274, 632.170],
+  ["M9", 35.274, 632.170],
+  ["M9", 39.274, 632.170],
+  ["M9", 43.274, 632.170],
+  ["M9", 31.274, 682.170],
+  ["M9", 35.274, 682.170],
+  ["M9", 39.274, 682.170],
+  ["M9", 43.274, 682.170],
+  ["M9", 31.274, 732.170],
+  ["M9", 35.274, 732.170],
+  ["M9", 39.274, 732.170],
+  ["M9", 43.274, 732.170],
+  ["M9", 31.274, 782.170],
+  ["M9", 35.274, 782.170],
+  ["M9", 39.274, 782.170],
+  ["M9", 43.274, 782.170],
+  ["M9", 31.274, 832.170],
+  ["M9", 35.274, 832.170],
+  ["M9", 39.274, 832.170],
+  ["M9", 43.274, 832.170],
+  ["M9", 31.274, 882.170],
+  ["M9", 35.274, 882.170],
+  ["M9", 39.274, 882.170],
+  ["M9", 43.274, 882.170],
+  ["M9", 31.274, 932.170],
+  ["M9", 35.274, 932.170],
+  ["M9", 39.274, 932.170],
+  ["M9", 43.274, 932.170],
+  ["M9", 31.274, 982.170],
+  ["M9", 35.274, 982.170],
+  ["M9", 39.274, 982.170],
+  ["M9", 43.274, 982.170],
+  ["M9", 31.274, 1032.170],
+  ["M9", 35.274, 1032.170],
+  ["M9", 39.274, 1032.170],
+  ["M9", 43.274, 1032.170],
+  ["M9", 131.274, 32.170],
+  ["M9", 135.274, 32.170],
+  ["M9", 139.274, 32.170],
+  ["M9", 143.274, 32.170],
+  ["M9", 131.274, 82.170],
+  ["M9", 135.274, 82.170],
+  ["M9", 139.274, 82.170],
+  ["M9", 143.274, 82.170],
+  ["M9", 131.274, 132.170],
+  ["M9", 135.274, 132.170],
+  ["M9", 139.274, 132.170],
+  ["M9", 143.274, 132.170],
+  ["M9", 131.274, 182.170],
+  ["M9", 135.274, 182.170],
+  ["M9", 139.274, 182.170],
+  ["M9", 143.274, 182.170],
+  ["M9", 131.274, 232.170],
+  ["M9", 135.274, 232.170],
+  ["M9", 139.274, 232.170],
+  ["M9", 143.274, 232.170],
+  ["M9", 131.274, 282.170],
+  ["M9", 135.274, 282.170],
+  ["M9", 139.274, 282.170],
+  ["M9", 143.274, 282.170],
+  ["M9", 131.274, 332.170],
+  ["M9", 135.274, 332.170],
+  ["M9", 139.274, 332.170],
+  ["M9", 143.274, 332.170],
+  ["M9", 131.274, 382.170],
+  ["M9", 135.274, 382.170],
+  ["M9", 139.274, 382.170],
+  ["M9", 143.274, 382.170],
+  ["M9", 131.274, 432.170],
+  ["M9", 135.274, 432.170],
+  ["M9", 139.274, 432.170],
+  ["M9", 143.274, 432.170],
+  ["M9", 131.274, 482.170],
+  ["M9", 135.274, 482.170],
+  ["M9", 139.274, 482.170],
+  ["M9", 143.274, 482.170],
+  ["M9", 131.274, 532.170],
+  ["M9", 135.274, 532.170],
+  ["M9", 139.274, 532.170],
+  ["M9", 143.274, 532.170],
+  ["M9", 131.274, 582.170],
+  ["M9", 135.274, 582.170],
+  ["M9", 139.274, 582.170],
+  ["M9", 143.274, 582.170],
+  ["M9", 131.274, 632.170],
+  ["M9", 135.274, 632.170],
+  ["M9", 139.274, 632.170],
+  ["M9", 143.274, 632.170],
+  ["M9", 131.274, 682.170],
+  ["M9", 135.274, 682.170],
+  ["M9", 139.274, 682.170],
+  ["M9", 143.274, 682.170],
+  ["M9", 131.274, 732.170],
+  ["M9", 135.274, 732.170],
+  ["M9", 139.274, 732.170],
+  ["M9", 143.274, 732.170],
+  ["M9", 131.274, 782.170],
+  ["M9", 135.274, 782.170],
+  ["M9", 139.274, 782.170],
+  ["M9", 143.274, 782.170],
+  ["M9", 131.274, 832.170],
+  ["M9", 135.274, 832.170],
+  ["M9", 139.274, 832.170],
+  ["M9", 143.274, 832.170],
+  ["M9", 131.274, 882.170],
+  ["M9", 135.274, 882.170],
+  ["M9", 139.274, 882.170],
+  ["M9", 143.274, 882.170],
+  ["M9", 131.274, 932.170],
+  ["M9", 135.274, 932.170],
+  ["M9", 139.274, 932.170],
+  ["M9", 143.274, 932.170],
+  ["M9", 131.274, 982.170],
+  ["M9", 135.274, 982.170],
+  ["M9", 139.274, 982.170],
+  ["M9", 143.274, 982.170],
+  ["M9", 131.274, 1032.170],
+  ["M9", 135.274, 1032.170],
+  ["M9", 139.274, 1032.170],
+  ["M9", 143.274, 1032.170],
+  ["M9", 231.274, 32.170],
+  ["M9", 235.274, 32.170],
+  ["M9", 239.274, 32.170],
+  ["M9", 243.274, 32.170],
+  ["M9", 231.274, 82.170],
+  ["M9", 235.274, 82.170],
+  ["M9", 239.274, 82.170],
+  ["M9", 243.274, 82.170],
+  ["M9", 231.274, 132.170],
+  ["M9", 235.274, 132.170],
+  ["M9", 239.274, 132.170],
+  ["M9", 243.274, 132.170],
+  ["M9", 231.274, 182.170],
+  ["M9", 235.274, 182.170],
+  ["M9", 239.274, 182.170],
+  ["M9", 243.274, 182.170],
+  ["M9", 231.274, 232.170],
+  ["M9", 235.274, 232.170],
+  ["M9", 239.274, 232.170],
+  ["M9", 243.274, 232.170],
+  ["M9", 231.274, 282.170],
+  ["M9", 235.274, 282.170],
+  ["M9", 239.274, 282.170],
+  ["M9", 243.274, 282.170],
+  ["M9", 231.274, 332.170],
+  ["M9", 235.274, 332.170],
+  ["M9", 239.274, 332.170],
+  ["M9", 243.274, 332.170],
+  ["M9", 231.274, 382.170],
+  ["M9", 235.274, 382.170],
+  ["M9", 239.274, 382.170],
+  ["M9", 243.274, 382.170],
+  ["M9", 231.274, 432.170],
+  ["M9", 235.274, 432.170],
+  ["M9", 239.274, 432.170],
+  ["M9", 243.274, 432.170],
+  ["M9", 231.274, 482.170],
+  ["M9", 235.274, 482.170],
+  ["M9", 239.274, 482.170],
+  ["M9", 243.274, 482.170],
+  ["M9", 231.274, 532.170],
+  ["M9", 235.274, 532.170],
+  ["M9", 239.274, 532.170],
+  ["M9", 243.274, 532.170],
+  ["M9", 231.274, 582.170],
+  ["M9", 235.274, 582.170],
+  ["M9", 239.274, 582.170],
+  ["M9", 243.274, 582.170],
+  ["M9", 231.274, 632.170],
+  ["M9", 235.274, 632.170],
+  ["M9", 239.274, 632.170],
+  ["M9", 243.274, 632.170],
+  ["M9", 231.274, 682.170],
+  ["M9", 235.274, 682.170],
+  ["M9", 239.274, 682.170],
+  ["M9", 243.274, 682.170],
+  ["M9", 231.274, 732.170],
+  ["M9", 235.274, 732.170],
+  ["M9", 239.274, 732.170],
+  ["M9", 243.274, 732.170],
+  ["M9", 231.274, 782.170],
+  ["M9", 235.274, 782.170],
+  ["M9", 239.274, 782.170],
+  ["M9", 243.274, 782.170],
+  ["M9", 231.274, 832.170],
+  ["M9", 235.274, 832.170],
+  ["M9", 239.274, 832.170],
+  ["M9", 243.274, 832.170],
+  ["M9", 231.274, 882.170],
+  ["M9", 235.274, 882.170],
+  ["M9", 239.274, 882.170],
+  ["M9", 243.274, 882.170],
+  ["M9", 231.274, 932.170],
+  ["M9", 235.274, 932.170],
+  ["M9", 239.274, 932.170],
+  ["M9", 243.274, 932.170],
+  ["M9", 231.274, 982.170],
+  ["M9", 235.274, 982.170],
+  ["M9", 239.274, 982.170],
+  ["M9", 243.274, 982.170],
+  ["M9", 231.274, 1032.170],
+  ["M9", 235.274, 1032.170],
+  ["M9", 239.274, 1032.170],
+  ["M9", 243.274, 1032.170],
+  ["M9", 331.274, 32.170],
+  ["M9", 335.274, 32.170],
+  ["M9", 339.274, 32.170],
+  ["M9", 343.274, 32.170],
+  ["M9", 331.274, 82.170],
+  ["M9", 335.274, 82.170],
+  ["M9", 339.274, 82.170],
+  ["M9", 343.274, 82.170],
+  ["M9", 331.274, 132.170],
+  ["M9", 335.274, 132.170],
+  ["M9", 339.274, 132.170],
+  ["M9", 343.274, 132.170],
+  ["M9", 331.274, 182.170],
+  ["M9", 335.274, 182.170],
+  ["M9", 339.274, 182.170],
+  ["M9", 343.274, 182.170],
+  ["M9", 331.274, 232.170],
+  ["M9", 335.274, 232.170],
+  ["M9", 339.274, 232.170],
+  ["M9", 343.274, 232.170],
+  ["M9", 331.274, 282.170],
+  ["M9", 335.274, 282.170],
+  ["M9", 339.274, 282.170],
+  ["M9", 343.274, 282.170],
+  ["M9", 331.274, 332.170],
+  ["M9", 335.274, 332.170],
+  ["M9", 339.274, 332.170],
+  ["M9", 343.274, 332.170],
+  ["M9", 331.274, 382.170],
+  ["M9", 335.274, 382.170],
+  ["M9", 339.274, 382.170],
+  ["M9", 343.274, 382.170],
+  ["M9", 331.274, 432.170],
+  ["M9", 335.274, 432.170],
+  ["M9", 339.274, 432.170],
+  ["M9", 343.274, 432.170],
+  ["M9", 331.274, 482.170],
+  ["M9", 335.274, 482.170],
+  ["M9", 339.274, 482.170],
+  ["M9", 343.274, 482.170],
+  ["M9", 331.274, 532.170],
+  ["M9", 335.274, 532.170],
+  ["M9", 339.274, 532.170],
+  ["M9", 343.274, 532.170],
+  ["M9", 331.274, 582.170],
+  ["M9", 335.274, 582.170],
+  ["M9", 339.274, 582.170],
+  ["M9", 343.274, 582.170],
+  ["M9", 331.274, 632.170],
+  ["M9", 335.274, 632.170],
+  ["M9", 339.274, 632.170],
+  ["M9", 343.274, 632.170],
+  ["M9", 331.274, 682.170],
+  ["M9", 335.274, 682.170],
+  ["M9", 339.274, 682.170],
+  ["M9", 343.274, 682.170],
+  ["M9", 331.274, 732.170],
+  ["M9", 335.274, 732.170],
+  ["M9", 339.274, 732.170],
+  ["M9", 343.274, 732.170],
+  ["M9", 331.274, 782.170],
+  ["M9", 335.274, 782.170],
+  ["M9", 339.274, 782.170],
+  ["M9", 343.274, 782.170],
+  ["M9", 331.274, 832.170],
+  ["M9", 335.274, 832.170],
+  ["M9", 339.274, 832.170],
+  ["M9", 343.274, 832.170],
+  ["M9", 331.274, 882.170],
+  ["M9", 335.274, 882.170],
+  ["M9", 339.274, 882.170],
+  ["M9", 343.274, 882.170],
+  ["M9", 331.274, 932.170],
+  ["M9", 335.274, 932.170],
+  ["M9", 339.274, 932.170],
+  ["M9", 343.274, 932.170],
+  ["M9", 331.274, 982.170],
+  ["M9", 335.274, 982.170],
+  ["M9", 339.274, 982.170],
+  ["M9", 343.274, 982.170],
+  ["M9", 331.274, 1032.170],
+  ["M9", 335.274, 1032.170],
+  ["M9", 339.274, 1032.170],
+  ["M9", 343.274, 1032.170],
 ]
 sources.VSS = [
-  ["M9", 81.112, 32.170],
-  ["M9", 85.112, 32.170],
-  ["M9", 89.112, 32.170],
-  ["M9", 93.112, 32.170],
-  ["M9", 81.112, 82.170],
-  ["M9", 85.112, 82.170],
-  ["M9", 89.112, 82.170],
-  ["M9", 93.112, 82.170],
-  ["M9", 81.112, 132.170],
-  ["M9", 85.112, 132.170],
-  ["M9", 89.112, 132.170],
-  ["M9", 93.112, 132.170],
-  ["M9", 81.112, 182.170],
-  ["M9", 85.112, 182.170],
-  ["M9", 89.112, 182.170],
-  ["M9", 93.112, 182.170],
-  ["M9", 81.112, 232.170],
-  ["M9", 85.112, 232.170],
-  ["M9", 89.112, 232.170],
-  ["M9", 93.112, 232.170],
-  ["M9", 81.112, 282.170],
-  ["M9", 85.112, 282.170],
-  ["M9", 89.112, 282.170],
-  ["M9", 93.112, 282.170],
-  ["M9", 81.112, 332.170],
-  ["M9", 85.112, 332.170],
-  ["M9", 89.112, 332.170],
-  ["M9", 93.112, 332.170],
-  ["M9", 81.112, 382.170],
-  ["M9", 85.112, 382.170],
-  ["M9", 89.112, 382.170],
-  ["M9", 93.112, 382.170],
-  ["M9", 81.112, 432.170],
-  ["M9", 85.112, 432.170],
-  ["M9", 89.112, 432.170],
-  ["M9", 93.112, 432.170],
-  ["M9", 81.112, 482.170],
-  ["M9", 85.112, 482.170],
-  ["M9", 89.112, 482.170],
-  ["M9", 93.112, 482.170],
-  ["M9", 81.112, 532.170],
-  ["M9", 85.112, 532.170],
-  ["M9", 89.112, 532.170],
-  ["M9", 93.112, 532.170],
-  ["M9", 81.112, 582.170],
-  ["M9", 85.112, 582.170],
-  ["M9", 89.112, 582.170],
-  ["M9", 93.112, 582.170],
-  ["M9", 81.112, 632.170],
-  ["M9", 85.112, 632.170],
-  ["M9", 89.112, 632.170],
-  ["M9", 93.112, 632.170],
-  ["M9", 81.112, 682.170],
-  ["M9", 85.112, 682.170],
-  ["M9", 89.112, 682.170],
-  ["M9", 93.112, 682.170],
-  ["M9", 81.112, 732.170],
-  ["M9", 85.112, 732.170],
-  ["M9", 89.112, 732.170],
-  ["M9", 93.112, 732.170],
-  ["M9", 81.112, 782.170],
-  ["M9", 85.112, 782.170],
-  ["M9", 89.112, 782.170],
-  ["M9", 93.112, 782.170],
-  ["M9", 81.112, 832.170],
-  ["M9", 85.112, 832.170],
-  ["M9", 89.112, 832.170],
-  ["M9", 93.112, 832.170],
-  ["M9", 81.112, 882.170],
-  ["M9", 85.112, 882.170],
-  ["M9", 89.112, 882.170],
-  ["M9", 93.112, 882.170],
-  ["M9", 81.112, 932.170],
-  ["M9", 85.112, 932.170],
-  ["M9", 89.112, 932.170],
-  ["M9", 93.112, 932.170],
-  ["M9", 81.112, 982.170],
-  ["M9", 85.112, 982.170],
-  ["M9", 89.112, 982.170],
-  ["M9", 93.112, 982.170],
-  ["M9", 81.112, 1032.170],
-  ["M9", 85.112, 1032.170],
-  ["M9", 89.112, 1032.170],
-  ["M9", 93.112, 1032.170],
-  ["M9", 181.112, 32.170],
-  ["M9", 185.112, 32.170],
-  ["M9", 189.112, 32.170],
-  ["M9", 193.112, 32.170],
-  ["M9", 181.112, 82.170],
-  ["M9", 185.112, 82.170],
-  ["M9", 189.112, 82.170],
-  ["M9", 193.112, 82.170],
-  ["M9", 181.112, 132.170],
-  ["M9", 185.112, 132.170],
-  ["M9", 189.112, 132.170],
-  ["M9", 193.112, 132.170],
-  ["M9", 181.112, 182.170],
-  ["M9", 185.112, 182.170],
-  ["M9", 189.112, 182.170],
-  ["M9", 193.112, 182.170],
-  ["M9", 181.112, 232.170],
-  ["M9", 185.112, 232.170],
-  ["M9", 189.112, 232.170],
-  ["M9", 193.112, 232.170],
-  ["M9", 181.112, 282.170],
-  ["M9", 185.112, 282.170],
-  ["M9", 189.112, 282.170],
-  ["M9", 193.112, 282.170],
-  ["M9", 181.112, 332.170],
-  ["M9", 185.112, 332.170],
-  ["M9", 189.112, 332.170],
-  ["M9", 193.112, 332.170],
-  ["M9", 181.112, 382.170],
-  ["M9", 185.112, 382.170],
-  ["M9", 189.112, 382.170],
-  ["M9", 193.112, 382.170],
-  ["M9", 181.112, 432.170],
-  ["M9", 185.112, 432.170],
-  ["M9", 189.112, 432.170],
-  ["M9", 193.112, 432.170],
-  ["M9", 181.112, 482.170],
-  ["M9", 185.112, 482.170],
-  ["M9", 189.112, 482.170],
-  ["M9", 193.112, 482.170],
-  ["M9", 181.112, 532.170],
-  ["M9", 185.112, 532.170],
-  ["M9", 189.112, 532.170],
-  ["M9", 193.112, 532.170],
-  ["M9", 181.112, 582.170],
-  ["M9", 185.112, 582.170],
-  ["M9", 189.112, 582.170],
-  ["M9", 193.112, 582.170],
-  ["M9", 181.112, 632.170],
-  ["M9", 185.112, 632.170],
-  ["M9", 189.112, 632.170],
-  ["M9", 193.112, 632.170],
-  ["M9", 181.112, 682.170],
-  ["M9", 185.112, 682.170],
-  ["M9", 189.112, 682.170],
-  ["M9", 193.112, 682.170],
-  ["M9", 181.112, 732.170],
-  ["M9", 185.112, 732.170],
-  ["M9", 189.112, 732.170],
-  ["M9", 193.112, 732.170],
-  ["M9", 181.112, 782.170],
-  ["M9", 185.112, 782.170],
-  ["M9", 189.112, 782.170],
-  ["M9", 193.112, 782.170],
-  ["M9", 181.112, 832.170],
-  ["M9", 185.112, 832.170],
-  ["M9", 189.112, 832.170],
-  ["M9", 193.112, 832.170],
-  ["M9", 181.112, 882.170],
-  ["M9", 185.112, 882.170],
-  ["M9", 189.112, 882.170],
-  ["M9", 193.112, 882.170],
-  ["M9", 181.112, 932.170],
-  ["M9", 185.112, 932.170],
-  ["M9", 189.112, 932.170],
-  ["M9", 193.112, 932.170],
-  ["M9", 181.112, 982.170],
-  ["M9", 185.112, 982.170],
-  ["M9", 189.112, 982.170],
-  ["M9", 193.112, 982.170],
-  ["M9", 181.112, 1032.170],
-  ["M9", 185.112, 1032.170],
-  ["M9", 189.112, 1032.170],
-  ["M9", 193.112, 1032.170],
-  ["M9", 281.112, 32.170],
-  ["M9", 285.112, 32.170],
-  ["M9", 289.112, 32.170],
-  ["M9", 293.112, 32.170],
-  ["M9", 281.112, 82.170],
-  ["M9", 285.112, 82.170],
-  ["M9", 289.112, 82.170],
-  ["M9", 293.112, 82.170],
-  ["M9", 281.112, 132.170],
-  ["M9", 285.112, 132.170],
-  ["M9", 289.112, 132.170],
-  ["M9", 293.112, 132.170],
-  ["M9", 281.112, 182.170],
-  ["M9", 285.112, 182.170],
-  ["M9", 289.112, 182.170],
-  ["M9", 293.112, 182.170],
-  ["M9", 281.112, 232.170],
-  ["M9", 285.112, 232.170],
-  ["M9", 289.112, 232.170],
-  ["M9", 293.112, 232.170],
-  ["M9", 281.112, 282.170],
-  ["M9", 285.112, 282.170],
-  ["M9", 289.112, 282.170],
-  ["M9", 293.112, 282.170],
-  ["M9", 281.112, 332.170],
-  ["M9", 285.112, 332.170],
-  ["M9", 289.112, 332.170],
-  ["M9", 293.112, 332.170],
-  ["M9", 281.112, 382.170],
-  ["M9", 285.112, 382.170],
-  ["M9", 289.112, 382.170],
-  ["M9", 293.112, 382.170],
-  ["M9", 281.112, 432.170],
-  ["M9", 285.112, 432.170],
-  ["M9", 289.112, 432.170],
-  ["M9", 293.112, 432.170],
-  ["M9", 281.112, 482.170],
-  ["M9", 285.112, 482.170],
-  ["M9", 289.112, 482.170],
-  ["M9", 293.112, 482.170],
-  ["M9", 281.112, 532.170],
-  ["M9", 285.112, 532.170],
-  ["M9", 289.112, 532.170],
-  ["M9", 293.112, 532.170],
-  ["M9", 281.112, 582.170],
-  ["M9", 285.112, 582.170],
-  ["M9", 289.112, 582.170],
-  ["M9", 293.112, 582.170],
-  ["M9", 281.112, 632.170],
-  ["M9", 285.112, 632.170],
-  ["M9", 289.112, 632.170],
-  ["M9", 293.112, 632.170],
-  ["M9", 281.112, 682.170],
-  ["M9", 285.112, 682.170],
-  ["M9", 289.112, 682.170],
-  ["M9", 293.112, 682.170],
-  ["M9", 281.112, 732.170],
-  ["M9", 285.112, 732.170],
-  ["M9", 289.112, 732.170],
-  ["M9", 293.112, 732.170],
-  ["M9", 281.112, 782.170],
-  ["M9", 285.112, 782.170],
-  ["M9", 289.112, 782.170],
-  ["M9", 293.112, 782.170],
-  ["M9", 281.112, 832.170],
-  ["M9", 285.112, 832.170],
-  ["M9", 289.112, 832.170],
-  ["M9", 293.112, 832.170],
-  ["M9", 281.112, 882.170],
-  ["M9", 285.112, 882.170],
-  ["M9", 289.112, 882.170],
-  ["M9", 293.112, 882.170],
-  ["M9", 281.112, 932.170],
-  ["M9", 285.112, 932.170],
-  ["M9", 289.112, 932.170],
-  ["M9", 293.112, 932.170],
-  ["M9", 281.112, 982.170],
-  ["M9", 285.112, 982.170],
-  ["M9", 289.112, 982.170],
-  ["M9", 293.112, 982.170],
-  ["M9", 281.112, 1032.170],
-  ["M9", 285.112, 1032.170],
-  ["M9", 289.112, 1032.170],
-  ["M9", 293.112, 1032.170],
-  ["M9", 381.112, 32.170],
-  ["M9", 385.112, 32.170],
-  ["M9", 389.112, 32.170],
-  ["M9", 393.112, 32.170],
-  ["M9", 381.112, 82.170],
-  ["M9", 385.112, 82.170],
-  ["M9", 389.112, 82.170],
-  ["M9", 393.112, 82.170],
-  ["M9", 381.112, 132.170],
-  ["M9", 385.112, 132.170],
-  ["M9", 389.112, 132.170],
-  ["M9", 393.112, 132.170],
-  ["M9", 381.112, 182.170],
-  ["M9", 385.112, 182.170],
-  ["M9", 389.112, 182.170],
-  ["M9", 393.112, 182.170],
-  ["M9", 381.112, 232.170],
-  ["M9", 385.112, 232.170],
-  ["M9", 389.112, 232.170],
-  ["M9", 393.112, 232.170],
-  ["M9", 381.112, 282.170],
-  ["M9", 385.112, 282.170],
-  ["M9", 389.112, 282.170],
-  ["M9", 393.112, 282.170],
-  ["M9", 381.112, 332.170],
-  ["M9", 385.112, 332.170],
-  ["M9", 389.112, 332.170],
-  ["M9", 393.112, 332.170],
-  ["M9", 381.112, 382.170],
-  ["M9", 385.112, 382.170],
-  ["M9", 389.112, 382.170],
-  ["M9", 393.112, 382.170],
-  ["M9", 381.112, 432.170],
-  ["M9", 385.112, 432.170],
-  ["M9", 389.112, 432.170],
-  ["M9", 393.112, 432.170],
-  ["M9", 381.112, 482.170],
-  ["M9", 385.112, 482.170],
-  ["M9", 389.112, 482.170],
-  ["M9", 393.112, 482.170],
-  ["M9", 381.112, 532.170],
-  ["M9", 385.112, 532.170],
-  ["M9", 389.112, 532.170],
-  ["M9", 393.112, 532.170],
-  ["M9", 381.112, 582.170],
-  ["M9", 385.112, 582.170],
-  ["M9", 389.112, 582.170],
-  ["M9", 393.112, 582.170],
-  ["M9", 381.112, 632.170],
-  ["M9", 385.112, 632.170],
-  ["M9", 389.112, 632.170],
-  ["M9", 393.112, 632.170],
-  ["M9", 381.112, 682.170],
-  ["M9", 385.112, 682.170],
-  ["M9", 389.112, 682.170],
-  ["M9", 393.112, 682.170],
-  ["M9", 381.112, 732.170],
-  ["M9", 385.112, 732.170],
-  ["M9", 389.112, 732.170],
-  ["M9", 393.112, 732.170],
-  ["M9", 381.112, 782.170],
-  ["M9", 385.112, 782.170],
-  ["M9", 389.112, 782.170],
-  ["M9", 393.112, 782.170],
-  ["M9", 381.112, 832.170],
-  ["M9", 385.112, 832.170],
-  ["M9", 389.112, 832.170],
-  ["M9", 393.112, 832.170],
-  ["M9", 381.112, 882.170],
-  ["M9", 385.112, 882.170],
-  ["M9", 389.112, 882.170],
-  ["M9", 393.112, 882.170],
-  ["M9", 381.112, 932.170],
-  ["M9", 385.112, 932.170],
-  ["M9", 389.112, 932.170],
-  ["M9", 393.112, 932.170],
-  ["M9", 381.112, 982.170],
-  ["M9", 385.112, 982.170],
-  ["M9", 389.112, 982.170],
-  ["M9", 393.112, 982.170],
-  ["M9", 381.112, 1032.170],
-  ["M9", 385.112, 1032.170],
-  ["M9", 389.112, 1032.170],
-  ["M9", 393.112, 1032.170],
+  ["M9", 81.274, 32.170],
+  ["M9", 85.274, 32.170],
+  ["M9", 89.274, 32.170],
+  ["M9", 93.274, 32.170],
+  ["M9", 81.274, 82.170],
+  ["M9", 85.274, 82.170],
+  ["M9", 89.274, 82.170],
+  ["M9", 93.274, 82.170],
+  ["M9", 81.274, 132.170],
+  ["M9", 85.274, 132.170],
+  ["M9", 89.274, 132.170],
+  ["M9", 93.274, 132.170],
+  ["M9", 81.274, 182.170],
+  ["M9", 85.274, 182.170],
+  ["M9", 89.274, 182.170],
+  ["M9", 93.274, 182.170],
+  ["M9", 81.274, 232.170],
+  ["M9", 85.274, 232.170],
+  ["M9", 89.274, 232.170],
+  ["M9", 93.274, 232.170],
+  ["M9", 81.274, 282.170],
+  ["M9", 85.274, 282.170],
+  ["M9", 89.274, 282.170],
+  ["M9", 93.274, 282.170],
+  ["M9", 81.274, 332.170],
+  ["M9", 85.274, 332.170],
+  ["M9", 89.274, 332.170],
+  ["M9", 93.274, 332.170],
+  ["M9", 81.274, 382.170],
+  ["M9", 85.274, 382.170],
+  ["M9", 89.274, 382.170],
+  ["M9", 93.274, 382.170],
+  ["M9", 81.274, 432.170],
+  ["M9", 85.274, 432.170],
+  ["M9", 89.274, 432.170],
+  ["M9", 93.274, 432.170],
+  ["M9", 81.274, 482.170],
+  ["M9", 85.274, 482.170],
+  ["M9", 89.274, 482.170],
+  ["M9", 93.274, 482.170],
+  ["M9", 81.274, 532.170],
+  ["M9", 85.274, 532.170],
+  ["M9", 89.274, 532.170],
+  ["M9", 93.274, 532.170],
+  ["M9", 81.274, 582.170],
+  ["M9", 85.274, 582.170],
+  ["M9", 89.274, 582.170],
+  ["M9", 93.274, 582.170],
+  ["M9", 81.274, 632.170],
+  ["M9", 85.274, 632.170],
+  ["M9", 89.274, 632.170],
+  ["M9", 93.274, 632.170],
+  ["M9", 81.274, 682.170],
+  ["M9", 85.274, 682.170],
+  ["M9", 89.274, 682.170],
+  ["M9", 93.274, 682.170],
+  ["M9", 81.274, 732.170],
+  ["M9", 85.274, 732.170],
+  ["M9", 89.274, 732.170],
+  ["M9", 93.274, 732.170],
+  ["M9", 81.274, 782.170],
+  ["M9", 85.274, 782.170],
+  ["M9", 89.274, 782.170],
+  ["M9", 93.274, 782.170],
+  ["M9", 81.274, 832.170],
+  ["M9", 85.274, 832.170],
+  ["M9", 89.274, 832.170],
+  ["M9", 93.274, 832.170],
+  ["M9", 81.274, 882.170],
+  ["M9", 85.274, 882.170],
+  ["M9", 89.274, 882.170],
+  ["M9", 93.274, 882.170],
+  ["M9", 81.274, 932.170],
+  ["M9", 85.274, 932.170],
+  ["M9", 89.274, 932.170],
+  ["M9", 93.274, 932.170],
+  ["M9", 81.274, 982.170],
+  ["M9", 85.274, 982.170],
+  ["M9", 89.274, 982.170],
+  ["M9", 93.274, 982.170],
+  ["M9", 81.274, 1032.170],
+  ["M9", 85.274, 1032.170],
+  ["M9", 89.274, 1032.170],
+  ["M9", 93.274, 1032.170],
+  ["M9", 181.274, 32.170],
+  ["M9", 185.274, 32.170],
+  ["M9", 189.274, 32.170],
+  ["M9", 193.274, 32.170],
+  ["M9", 181.274, 82.170],
+  ["M9", 185.274, 82.170],
+  ["M9", 189.274, 82.170],
+  ["M9", 193.274, 82.170],
+  ["M9", 181.274, 132.170],
+  ["M9", 185.274, 132.170],
+  ["M9", 189.274, 132.170],
+  ["M9", 193.274, 132.170],
+  ["M9", 181.274, 182.170],
+  ["M9", 185.274, 182.170],
+  ["M9", 189.274, 182.170],
+  ["M9", 193.274, 182.170],
+  ["M9", 181.274, 232.170],
+  ["M9", 185.274, 232.170],
+  ["M9", 189.274, 232.170],
+  ["M9", 193.274, 232.170],
+  ["M9", 181.274, 282.170],
+  ["M9", 185.274, 282.170],
+  ["M9", 189.274, 282.170],
+  ["M9", 193.274, 282.170],
+  ["M9", 181.274, 332.170],
+  ["M9", 185.274, 332.170],
+  ["M9", 189.274, 332.170],
+  ["M9", 193.274, 332.170],
+  ["M9", 181.274, 382.170],
+  ["M9", 185.274, 382.170],
+  ["M9", 189.274, 382.170],
+  ["M9", 193.274, 382.170],
+  ["M9", 181.274, 432.170],
+  ["M9", 185.274, 432.170],
+  ["M9", 189.274, 432.170],
+  ["M9", 193.274, 432.170],
+  ["M9", 181.274, 482.170],
+  ["M9", 185.274, 482.170],
+  ["M9", 189.274, 482.170],
+  ["M9", 193.274, 482.170],
+  ["M9", 181.274, 532.170],
+  ["M9", 185.274, 532.170],
+  ["M9", 189.274, 532.170],
+  ["M9", 193.274, 532.170],
+  ["M9", 181.274, 582.170],
+  ["M9", 185.274, 582.170],
+  ["M9", 189.274, 582.170],
+  ["M9", 193.274, 582.170],
+  ["M9", 181.274, 632.170],
+  ["M9", 185.274, 632.170],
+  ["M9", 189.274, 632.170],
+  ["M9", 193.274, 632.170],
+  ["M9", 181.274, 682.170],
+  ["M9", 185.274, 682.170],
+  ["M9", 189.274, 682.170],
+  ["M9", 193.274, 682.170],
+  ["M9", 181.274, 732.170],
+  ["M9", 185.274, 732.170],
+  ["M9", 189.274, 732.170],
+  ["M9", 193.274, 732.170],
+  ["M9", 181.274, 782.170],
+  ["M9", 185.274, 782.170],
+  ["M9", 189.274, 782.170],
+  ["M9", 193.274, 782.170],
+  ["M9", 181.274, 832.170],
+  ["M9", 185.274, 832.170],
+  ["M9", 189.274, 832.170],
+  ["M9", 193.274, 832.170],
+  ["M9", 181.274, 882.170],
+  ["M9", 185.274, 882.170],
+  ["M9", 189.274, 882.170],
+  ["M9", 193.274, 882.170],
+  ["M9", 181.274, 932.170],
+  ["M9", 185.274, 932.170],
+  ["M9", 189.274, 932.170],
+  ["M9", 193.274, 932.170],
+  ["M9", 181.274, 982.170],
+  ["M9", 185.274, 982.170],
+  ["M9", 189.274, 982.170],
+  ["M9", 193.274, 982.170],
+  ["M9", 181.274, 1032.170],
+  ["M9", 185.274, 1032.170],
+  ["M9", 189.274, 1032.170],
+  ["M9", 193.274, 1032.170],
+  ["M9", 281.274, 32.170],
+  ["M9", 285.274, 32.170],
+  ["M9", 289.274, 32.170],
+  ["M9", 293.274, 32.170],
+  ["M9", 281.274, 82.170],
+  ["M9", 285.274, 82.170],
+  ["M9", 289.274, 82.170],
+  ["M9", 293.274, 82.170],
+  ["M9", 281.274, 132.170],
+  ["M9", 285.274, 132.170],
+  ["M9", 289.274, 132.170],
+  ["M9", 293.274, 132.170],
+  ["M9", 281.274, 182.170],
+  ["M9", 285.274, 182.170],
+  ["M9", 289.274, 182.170],
+  ["M9", 293.274, 182.170],
+  ["M9", 281.274, 232.170],
+  ["M9", 285.274, 232.170],
+  ["M9", 289.274, 232.170],
+  ["M9", 293.274, 232.170],
+  ["M9", 281.274, 282.170],
+  ["M9", 285.274, 282.170],
+  ["M9", 289.274, 282.170],
+  ["M9", 293.274, 282.170],
+  ["M9", 281.274, 332.170],
+  ["M9", 285.274, 332.170],
+  ["M9", 289.274, 332.170],
+  ["M9", 293.274, 332.170],
+  ["M9", 281.274, 382.170],
+  ["M9", 285.274, 382.170],
+  ["M9", 289.274, 382.170],
+  ["M9", 293.274, 382.170],
+  ["M9", 281.274, 432.170],
+  ["M9", 285.274, 432.170],
+  ["M9", 289.274, 432.170],
+  ["M9", 293.274, 432.170],
+  ["M9", 281.274, 482.170],
+  ["M9", 285.274, 482.170],
+  ["M9", 289.274, 482.170],
+  ["M9", 293.274, 482.170],
+  ["M9", 281.274, 532.170],
+  ["M9", 285.274, 532.170],
+  ["M9", 289.274, 532.170],
+  ["M9", 293.274, 532.170],
+  ["M9", 281.274, 582.170],
+  ["M9", 285.274, 582.170],
+  ["M9", 289.274, 582.170],
+  ["M9", 293.274, 582.170],
+  ["M9", 281.274, 632.170],
+  ["M9", 285.274, 632.170],
+  ["M9", 289.274, 632.170],
+  ["M9", 293.274, 632.170],
+  ["M9", 281.274, 682.170],
+  ["M9", 285.274, 682.170],
+  ["M9", 289.274, 682.170],
+  ["M9", 293.274, 682.170],
+  ["M9", 281.274, 732.170],
+  ["M9", 285.274, 732.170],
+  ["M9", 289.274, 732.170],
+  ["M9", 293.274, 732.170],
+  ["M9", 281.274, 782.170],
+  ["M9", 285.274, 782.170],
+  ["M9", 289.274, 782.170],
+  ["M9", 293.274, 782.170],
+  ["M9", 281.274, 832.170],
+  ["M9", 285.274, 832.170],
+  ["M9", 289.274, 832.170],
+  ["M9", 293.274, 832.170],
+  ["M9", 281.274, 882.170],
+  ["M9", 285.274, 882.170],
+  ["M9", 289.274, 882.170],
+  ["M9", 293.274, 882.170],
+  ["M9", 281.274, 932.170],
+  ["M9", 285.274, 932.170],
+  ["M9", 289.274, 932.170],
+  ["M9", 293.274, 932.170],
+  ["M9", 281.274, 982.170],
+  ["M9", 285.274, 982.170],
+  ["M9", 289.274, 982.170],
+  ["M9", 293.274, 982.170],
+  ["M9", 281.274, 1032.170],
+  ["M9", 285.274, 1032.170],
+  ["M9", 289.274, 1032.170],
+  ["M9", 293.274, 1032.170],
+  ["M9", 381.274, 32.170],
+  ["M9", 385.274, 32.170],
+  ["M9", 389.274, 32.170],
+  ["M9", 393.274, 32.170],
+  ["M9", 381.274, 82.170],
+  ["M9", 385.274, 82.170],
+  ["M9", 389.274, 82.170],
+  ["M9", 393.274, 82.170],
+  ["M9", 381.274, 132.170],
+  ["M9", 385.274, 132.170],
+  ["M9", 389.274, 132.170],
+  ["M9", 393.274, 132.170],
+  ["M9", 381.274, 182.170],
+  ["M9", 385.274, 182.170],
+  ["M9", 389.274, 182.170],
+  ["M9", 393.274, 182.170],
+  ["M9", 381.274, 232.170],
+  ["M9", 385.274, 232.170],
+  ["M9", 389.274, 232.170],
+  ["M9", 393.274, 232.170],
+  ["M9", 381.274, 282.170],
+  ["M9", 385.274, 282.170],
+  ["M9", 389.274, 282.170],
+  ["M9", 393.274, 282.170],
+  ["M9", 381.274, 332.170],
+  ["M9", 385.274, 332.170],
+  ["M9", 389.274, 332.170],
+  ["M9", 393.274, 332.170],
+  ["M9", 381.274, 382.170],
+  ["M9", 385.274, 382.170],
+  ["M9", 389.274, 382.170],
+  ["M9", 393.274, 382.170],
+  ["M9", 381.274, 432.170],
+  ["M9", 385.274, 432.170],
+  ["M9", 389.274, 432.170],
+  ["M9", 393.274, 432.170],
+  ["M9", 381.274, 482.170],
+  ["M9", 385.274, 482.170],
+  ["M9", 389.274, 482.170],
+  ["M9", 393.274, 482.170],
+  ["M9", 381.274, 532.170],
+  ["M9", 385.274, 532.170],
+  ["M9", 389.274, 532.170],
+  ["M9", 393.274, 532.170],
+  ["M9", 381.274, 582.170],
+  ["M9", 385.274, 582.170],
+  ["M9", 389.274, 582.170],
+  ["M9", 393.274, 582.170],
+  ["M9", 381.274, 632.170],
+  ["M9", 385.274, 632.170],
+  ["M9", 389.274, 632.170],
+  ["M9", 393.274, 632.170],
+  ["M9", 381.274, 682.170],
+  ["M9", 385.274, 682.170],
+  ["M9", 389.274, 682.170],
+  ["M9", 393.274, 682.170],
+  ["M9", 381.274, 732.170],
+  ["M9", 385.274, 732.170],
+  ["M9", 389.274, 732.170],
+  ["M9", 393.274, 732.170],
+  ["M9", 381.274, 782.170],
+  ["M9", 385.274, 782.170],
+  ["M9", 389.274, 782.170],
+  ["M9", 393.274, 782.170],
+  ["M9", 381.274, 832.170],
+  ["M9", 385.274, 832.170],
+  ["M9", 389.274, 832.170],
+  ["M9", 393.274, 832.170],
+  ["M9", 381.274, 882.170],
+  ["M9", 385.274, 882.170],
+  ["M9", 389.274, 882.170],
+  ["M9", 393.274, 882.170],
+  ["M9", 381.274, 932.170],
+  ["M9", 385.274, 932.170],
+  ["M9", 389.274, 932.170],
+  ["M9", 393.274, 932.170],
+  ["M9", 381.274, 982.170],
+  ["M9", 385.274, 982.170],
+  ["M9", 389.274, 982.170],
+  ["M9", 393.274, 982.170],
+  ["M9", 381.274, 1032.170],
+  ["M9", 385.274, 1032.170],
+  ["M9", 389.274, 1032.170],
+  ["M9", 393.274, 1032.170],
 ]
 # End of bump feed points
 
