@@ -22,12 +22,12 @@ check() {
 }
 
 # Function checks
-# Bench, mutants and the lock at each level, and the slice bench at 8 lanes. They need only the
+# Bench, coverage, mutants and the lock at each level, and the slice bench at 8 lanes. They need only the
 # sources, so they run while the flow builds.
 function_checks() {
-  check slice-function signoff run signoff/vbw_slice.toml --only lock,design,bench,mutants -j 4 \
+  check slice-function signoff run signoff/vbw_slice.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out "$out/signoff/vbw_slice"
-  check cluster-function signoff run signoff/vbw_cluster.toml --only lock,design,bench,mutants -j 4 \
+  check cluster-function signoff run signoff/vbw_cluster.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out "$out/signoff/vbw_cluster"
   check slice-lanes8 tests/run_slice_lanes8.sh
   check fourstate make fourstate
@@ -35,8 +35,9 @@ function_checks() {
 }
 
 # Flow checks
-# Both levels at full size as far as the flow goes, the early sign-off on each placed design, the
-# floorplan and scan targets, and the equivalence proof of the last netlist.
+# Both levels at full size through detailed routing, the early sign-off on each placed design, the
+# floorplan and scan targets, the scan shift through every chain, and the equivalence proof of the
+# last netlist.
 flow_checks() {
   check slice-flow make slice
   check slice-gate make slice-gate
@@ -48,6 +49,10 @@ flow_checks() {
   check slice-floorplan make slice-check
   check cluster-floorplan make cluster-check
   check floorplan-check-test make cluster-check-test
+  check slvt-check-test make slvt-check-test
+  check scan-slice make scan-slice
+  check scan-cluster make scan-cluster
+  check scan-test make scan-test
   check equiv make equiv
   check equiv-test make equiv-test
 }
