@@ -38,3 +38,4 @@ slice-f5,2026-12-22,c23148eeba20,16,final,3.5,0.0,6.0,0,0,13035,84141,2026-12-22
 slice-f6,2026-12-22,2c4ff917d8a5,16,final,3.5,0.0,6.0,0,0,13035,84141,2026-12-22-slice-route.rst,rebuilt by make with the committed scripts (same as slice-f5); flow report SS setup +3.5 ps and FF hold +6.0 ps; whole sign-off FAIL on clocks (port skew 42.75 ps against 35.45) and open on ir (2.407% VDD) and electrical (9 slew pins), slack +14.5 ps setup and +5.8 ps hold
 cluster-p3,2026-12-22,2c4ff917d8a5,16,placed,55.4,0.0,6.6,0,,13868,80531,2026-12-22-cluster-floorplan.rst,on the routed slice's views with M5 tracks at 9 nm; before repair -37.1 ps; floorplan check 7 of 7; early sign-off PARTIAL with 5 groups passed
 slice-p11,2026-12-22,8d6e969e95f1,16,placed,32.9,0.0,-13.9,0,,11232,63634,2026-12-22-slice-placement.rst,committed scripts as CI rebuilds them (two CI runs gave the same figures); before repair -32.0 ps; SLVT 11.0%; outline 159.138 x 254.880 um at 62.9%
+cluster-f1,2026-12-22,8b0e8fe,16,routed,-66.6,-226.3,-2.0,0,0,18373,128875,2026-12-22-cluster-route.rst,first routed cluster: clock tree balanced to the slices' insertion delay; input-port paths miss setup at SS
