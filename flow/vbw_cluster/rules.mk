@@ -26,7 +26,7 @@ CLUSTER_BACKEND := flow/lib/backend.tcl $(CLUSTER_COMMON) $(SLICE_FAST_LIB)
 
 $(call settings,$(CLUSTER)/synth.settings,$(CLUSTER_SYNTH_RTL) $(SLICE_LIB))
 
-$(CLUSTER)/1_synth.v: $(call stamp,$(CLUSTER_SYNTH_RTL) $(CLUSTER_SDC) $(TOOL_FILES) $(SLICE_LIB) \
+$(CLUSTER)/1_synth.v: $(call stamp,$(CLUSTER_SYNTH_RTL) $(CLUSTER_SDC) $(TOOL_FILES) $(SLICE_LEF) $(SLICE_LIB) \
 		$(CLUSTER)/synth.settings) | $(SLOW_LIBERTY)
 	@mkdir -p $(CLUSTER)/logs $(CLUSTER)/reports
 	THREADS=$(THREADS) SYNTH_TOP=vbw_cluster SYNTH_FILES="$(CLUSTER_SYNTH_RTL)" SYNTH_PARAMETERS="" \
