@@ -697,9 +697,10 @@ Export bus
 
 Each column carries the shader array's 512-bit export bus and its valid from ``exp_in`` through its
 four slices to ``exp_out``, with exactly two register stages per slice and no spine register, so a
-beat leaves 8 core cycles after it enters, in the same bit order. The data registers load only with
-a valid beat (they are clock gated by the valid), and the valid registers shift every cycle. So
-``exp_out_data`` holds the last valid beat while ``exp_out_valid`` is 0. The export pipe has no
+beat leaves 8 core cycles after it enters, in the same bit order. In each slice the first data
+stage takes the bus every cycle and the second loads only with a valid beat (it is clock gated by
+the registered valid), and the valid registers shift every cycle. So ``exp_out_data`` holds the
+last valid beat while ``exp_out_valid`` is 0. The export pipe has no
 reset, and a core reset leaves its latency and contents alone. After power-up, ``exp_out_valid`` is
 unknown until ``exp_in_valid`` has been driven for 8 cycles.
 

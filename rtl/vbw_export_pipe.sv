@@ -1,4 +1,4 @@
-// Export bus pass-through: two register stages, data clocked only with valid, no reset
+// Export bus pass-through: two register stages, the second clocked only with valid, no reset
 module vbw_export_pipe (
   input  logic         clk,
   input  logic         scan_en,
@@ -10,7 +10,6 @@ module vbw_export_pipe (
 
   logic         mid_valid;
   logic [511:0] mid_data;
-  logic         first_clk;
   logic         second_clk;
 
   // the color units below count on this latency whatever the core reset does, so nothing here is reset
@@ -19,13 +18,6 @@ module vbw_export_pipe (
     out_valid <= mid_valid;
   end
 
-  vbw_clock_gate u_first_gate (
-    .clk       (clk),
-    .enable    (in_valid),
-    .test_en   (scan_en),
-    .gated_clk (first_clk)
-  );
-
   vbw_clock_gate u_second_gate (
     .clk       (clk),
     .enable    (mid_valid),
@@ -33,7 +25,9 @@ module vbw_export_pipe (
     .gated_clk (second_clk)
   );
 
-  always_ff @(posedge first_clk) begin
+  // The first stage takes every cycle, since a clock gate enabled by in_valid would leave the
+  // port path its clock's lead over the registers. The second stage is gated by the registered valid.
+  always_ff @(posedge clk) begin
     mid_data <= in_data;
   end
 

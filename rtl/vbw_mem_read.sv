@@ -8,7 +8,6 @@
 module vbw_mem_read (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
 
   // Request buffer heads
   input  logic [7:0]        head_valid,
@@ -71,7 +70,6 @@ module vbw_mem_read (
   logic             r_valid;
   logic [3:0]       r_id;
   logic [1:0]       r_resp;
-  logic             r_clk;
 
   // Grant
   always_comb begin
@@ -189,14 +187,9 @@ module vbw_mem_read (
     end
   end
 
-  vbw_clock_gate u_r_gate (
-    .clk       (clk),
-    .enable    (axi_rvalid),
-    .test_en   (scan_en),
-    .gated_clk (r_clk)
-  );
-
-  always_ff @(posedge r_clk) begin
+  // The R pin registers take every cycle. A clock gate enabled by axi_rvalid would leave the
+  // port path its clock's lead over the registers, which the 50% input budget cannot pay.
+  always_ff @(posedge clk) begin
     r_id      <= axi_rid;
     r_resp    <= axi_rresp;
     beat_last <= axi_rlast;

@@ -356,7 +356,6 @@ module vbw_spine (
   vbw_mem_read u_mem_read (
     .clk          (core_clk),
     .rst_n        (spine_rst_n),
-    .scan_en      (scan_en),
     .head_valid   (buffer_valid),
     .head_write   (buffer_write),
     .head_addr    (buffer_addr),

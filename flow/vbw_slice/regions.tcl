@@ -20,7 +20,7 @@ foreach inst [$db_block getInsts] {
 }
 
 # Export stages
-# The first stage and its clock gate stand at the north end of the corridor beside the exp_in
+# The first stage stands at the north end of the corridor beside the exp_in
 # pins, and the second stage at the south end beside exp_out, so that only the register to
 # register path between them crosses the slice. Left free, the placer drew both stages south,
 # and the exp_in wires then took most of the input budget. Each region is sized for its cells at
@@ -28,7 +28,7 @@ foreach inst [$db_block getInsts] {
 set stage_density 0.2
 set bands {}
 set report [open $reports/$stage.txt a]
-foreach stage_name {first second} patterns {{u_export_pipe.mid_* u_export_pipe.u_first_gate.*} \
+foreach stage_name {first second} patterns {{u_export_pipe.mid_*} \
     {u_export_pipe.out_* u_export_pipe.u_second_gate.*}} {
   set members {}
   set area 0.0
