@@ -63,5 +63,12 @@ set budget [expr {0.5 * $period}]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
+
+# Export bus hold
+# At the cluster, the column's first slice takes exp_in straight from the cluster's pins, whose budget
+# counts from the cluster's mean arrival, about 300 ps (FF) deeper than ours. The 5% derates on that
+# extra depth move the early and late edges about 30 ps apart, which flat timing showed as a 28 ps hold
+# miss at FF. The export inputs therefore keep 40 ps of extra hold here, inside the slice.
+set_input_delay {*}$outside -min -40 [get_ports exp_in_*]
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
