@@ -170,8 +170,9 @@ proc mean_arrival {pins} {
 }
 
 # Moves a clock gate's clock pin up the tree, one tree buffer at a time, while that brings the
-# mean late arrival at the given clock pins closer to the target and the gate's own clock edge
-# stays within the tree's slew aim. Returns the levels moved.
+# mean late arrival at the given clock pins closer to the target and every clock edge on the net
+# that it joins stays within the tree's slew aim. Each gate that joins a net slows the edges of
+# the others on it, so all of them count. Returns the levels moved.
 proc raise_gate_clock {gate pins target} {
   set clock [$gate findITerm CLK]
   set levels 0
@@ -180,11 +181,15 @@ proc raise_gate_clock {gate pins target} {
     set net [$clock getNet]
     set buffer [net_driver $net]
     if {$buffer eq "" || [lsearch -exact $::clock_buffers [[$buffer getMaster] getName]] < 0} break
+    set upper [[$buffer findITerm A] getNet]
     $clock disconnect
-    $clock connect [[$buffer findITerm A] getNet]
+    $clock connect $upper
     estimate_parasitics -placement
-    set gate_slew [get_property [get_pins [$gate getName]/CLK] slew_max_rise]
-    if {abs([mean_arrival $pins] - $target) >= abs($before - $target) || $gate_slew > $::clock_slew} {
+    set net_slew 0.0
+    foreach load [get_pins -of_objects [get_nets [$upper getName]] -filter "direction == input"] {
+      set net_slew [expr {max($net_slew, [get_property $load slew_max_rise])}]
+    }
+    if {abs([mean_arrival $pins] - $target) >= abs($before - $target) || $net_slew > $::clock_slew} {
       $clock disconnect
       $clock connect $net
       estimate_parasitics -placement
