@@ -108,7 +108,13 @@ foreach library $::env(FLAT_LIBERTY) {
 
 # Netlists
 # Physical-only cells (fill, taps, decaps) have no Liberty view and become empty black boxes. Any other cell
-# without a view would cut its paths, so it fails.
+# without a view would cut its paths, so it fails. FLAT_TOOL_NOTES names the timer's own wording of a black
+# box and its notes on linking without LEF, which are expected here.
+set flat_expected_link_messages {}
+set flat_black_box_messages {}
+if {[info exists ::env(FLAT_TOOL_NOTES)] && $::env(FLAT_TOOL_NOTES) ne ""} {
+  source $::env(FLAT_TOOL_NOTES)
+}
 lassign [captured {
   read_verilog $::env(FLAT_SLICE_NETLIST)
   read_verilog $::env(FLAT_CLUSTER_NETLIST)
@@ -118,12 +124,31 @@ if {$code || !$linked} {
   result FAIL netlist "link_design vbw_cluster: $linked [lindex $messages 0]"
   finish
 }
+proc black_box {message name} {
+  upvar 1 $name cell
+  foreach pattern [concat {{module (\S+) not found\. Creating black box}} $::flat_black_box_messages] {
+    if {[regexp -- $pattern $message -> cell]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc expected_note {message} {
+  foreach pattern $::flat_expected_link_messages {
+    if {[regexp -- $pattern $message]} {
+      return 1
+    }
+  }
+  return 0
+}
 set physical {}
+set expected {}
 set other {}
 foreach message $messages {
-  if {[regexp {module (\S+) not found\. Creating black box} $message -> cell] &&
-      [regexp {^(FILLER|TAPCELL|DECAP)} $cell]} {
+  if {[black_box $message cell] && [regexp {^(FILLER|TAPCELL|DECAP)} $cell]} {
     lappend physical $cell
+  } elseif {[expected_note $message]} {
+    lappend expected $message
   } else {
     lappend other $message
   }
@@ -134,7 +159,7 @@ if {[llength $other] > 0} {
 } elseif {[llength $slices] == 0} {
   result FAIL netlist "no instance of vbw_slice in vbw_cluster"
 } else {
-  result PASS netlist "vbw_cluster linked flat with [llength $slices] slices ([join $slices { }]); physical-only cells [join $physical { }]"
+  result PASS netlist "vbw_cluster linked flat with [llength $slices] slices ([join $slices { }]); physical-only cells [join $physical { }]; [llength $expected] expected note(s) on linking without LEF"
 }
 
 # Parasitics
@@ -247,6 +272,8 @@ lassign [captured {check_setup -verbose -unconstrained_endpoints -no_input_delay
   -multiple_clock -generated_clocks}] code value lines
 set heading ""
 set problems {}
+set unread {}
+set chain_heads {}
 foreach line $lines {
   if {![regexp {^\s+(\S+)$} $line -> name]} {
     set heading $line
@@ -264,8 +291,33 @@ foreach line $lines {
     }
     set direction [expr {[string match *input* $heading] ? "-from" : "-to"}]
     if {$object ne "" && [llength [find_timing_paths $direction $object -path_delay max]] > 0} continue
+
+    # An input port that nothing reads ends no path.
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input" &&
+        [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] eq ""} {
+      lappend unread $name
+      continue
+    }
+
+    # In mode func the SDC cuts every path from the scan inputs, so the scan input of a chain's first flop,
+    # which only a scan port reaches, is left untimed on purpose.
+    if {$mode eq "func" && [regexp {/SI$} $name] && $object ne ""} {
+      set starts [get_fanin -to $object -flat -startpoints_only]
+      set others [lmap start $starts {expr {[string match scan_in* [get_full_name $start]] ? [continue] : $start}}]
+      if {[llength $starts] > 0 && [llength $others] == 0} {
+        lappend chain_heads $name
+        continue
+      }
+    }
   }
   dict lappend problems $heading $name
+}
+if {[llength $unread] > 0} {
+  result INFO unconstrained "[llength $unread] input port(s) that nothing reads: [join $unread { }]"
+}
+if {[llength $chain_heads] > 0} {
+  result INFO unconstrained "[llength $chain_heads] chain heads whose scan input only the cut scan ports reach, such as [lindex $chain_heads 0]"
 }
 set clean 1
 dict for {heading names} $problems {
