@@ -24,7 +24,7 @@ CHECK := openroad -exit -no_init -no_splash -threads 1
 
 # Flat timing across the levels, in the place-and-route tool's timer, which reads the slices' parasitics
 # onto their instances (read_spef -path)
-FLAT_TIMING := $(ROUTER_TOOL) -exit -no_init -no_splash -threads 4
+FLAT_TIMING := env FLAT_TOOL_NOTES=tools/flat/link_notes.tcl $(ROUTER_TOOL) -exit -no_init -no_splash -threads 4
 
 # Sign-off
 SIGNOFF := signoff
