@@ -227,9 +227,24 @@ slice-timing: $(SLICE)/9_final.def
 slice-signoff: $(SLICE)/9_final.def $(SLICE)/9_final.gds
 	$(SIGNOFF) run signoff/vbw_slice.toml
 
+# Static IR maps at 1.25 times the peak workload's power, from a whole sign-off run's pin voltages at
+# the typical corner (0.70 V), one picture and one line of figures a supply net
+IR_MAP_SCALE := 1.25
+IR_NOMINAL_V := 0.70
+ir_map = mkdir -p $(BUILD)/$(1)/ir && for net in VDD VSS; do \
+	python3 flow/check/ir_map.py $(BUILD)/signoff/$(1)/ir/$$net.voltage.csv $$net $(IR_NOMINAL_V) $(IR_MAP_SCALE) \
+	  $(BUILD)/$(1)/ir/$$net.ppm $(BUILD)/$(1)/ir/$$net.txt && \
+	convert $(BUILD)/$(1)/ir/$$net.ppm -scale 300% $(BUILD)/$(1)/ir/$$net.png || exit 1; done; \
+	cat $(BUILD)/$(1)/ir/VDD.txt $(BUILD)/$(1)/ir/VSS.txt
+slice-ir-map:
+	$(call ir_map,vbw_slice)
+cluster-ir-map:
+	$(call ir_map,vbw_cluster)
+
 .PHONY: slice slice-synth slice-floorplan slice-grid slice-scan slice-global slice-placed slice-clock \
 	slice-groute slice-route slice-eco slice-final slice-gds slice-views slice-picture slice-check \
-	slice-design slice-early slice-timing slice-signoff slice-gate flow-gate-test slvt-check-test
+	slice-design slice-early slice-timing slice-signoff slice-gate flow-gate-test slvt-check-test \
+	slice-ir-map cluster-ir-map
 
 # Other levels and the protocol models
 include flow/vbw_cluster/rules.mk

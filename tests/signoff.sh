@@ -39,6 +39,10 @@ verdict slice-signoff
 check cluster-signoff signoff run signoff/vbw_cluster.toml
 verdict cluster-signoff
 
+# IR maps at 1.25 times peak power, from each run's pin voltages
+check slice-ir-map make slice-ir-map
+check cluster-ir-map make cluster-ir-map
+
 # The project's own checks
 check slice-floorplan make slice-check
 check cluster-floorplan make cluster-check
