@@ -84,682 +84,682 @@ reason = "held by the core side while the acknowledge is up, and taken by the fa
 
 [power]
 # Bump feed points, written by flow/vbw_cluster/power_sources.py from the grid stage's DEF
-# 8 columns by 21 rows of bumps on a 50 um pitch, die 424.548 x 1064.340 um
+# 8 columns by 21 rows of bumps on a 50 um pitch, die 424.332 x 1064.340 um
 sources.VDD = [
-  ["M9", 31.274, 32.170],
-  ["M9", 35.274, 32.170],
-  ["M9", 39.274, 32.170],
-  ["M9", 43.274, 32.170],
-  ["M9", 31.274, 82.170],
-  ["M9", 35.274, 82.170],
-  ["M9", 39.274, 82.170],
-  ["M9", 43.274, 82.170],
-  ["M9", 31.274, 132.170],
-  ["M9", 35.274, 132.170],
-  ["M9", 39.274, 132.170],
-  ["M9", 43.274, 132.170],
-  ["M9", 31.274, 182.170],
-  ["M9", 35.274, 182.170],
-  ["M9", 39.274, 182.170],
-  ["M9", 43.274, 182.170],
-  ["M9", 31.274, 232.170],
-  ["M9", 35.274, 232.170],
-  ["M9", 39.274, 232.170],
-  ["M9", 43.274, 232.170],
-  ["M9", 31.274, 282.170],
-  ["M9", 35.274, 282.170],
-  ["M9", 39.274, 282.170],
-  ["M9", 43.274, 282.170],
-  ["M9", 31.274, 332.170],
-  ["M9", 35.274, 332.170],
-  ["M9", 39.274, 332.170],
-  ["M9", 43.274, 332.170],
-  ["M9", 31.274, 382.170],
-  ["M9", 35.274, 382.170],
-  ["M9", 39.274, 382.170],
-  ["M9", 43.274, 382.170],
-  ["M9", 31.274, 432.170],
-  ["M9", 35.274, 432.170],
-  ["M9", 39.274, 432.170],
-  ["M9", 43.274, 432.170],
-  ["M9", 31.274, 482.170],
-  ["M9", 35.274, 482.170],
-  ["M9", 39.274, 482.170],
-  ["M9", 43.274, 482.170],
-  ["M9", 31.274, 532.170],
-  ["M9", 35.274, 532.170],
-  ["M9", 39.274, 532.170],
-  ["M9", 43.274, 532.170],
-  ["M9", 31.274, 582.170],
-  ["M9", 35.274, 582.170],
-  ["M9", 39.274, 582.170],
-  ["M9", 43.274, 582.170],
-  ["M9", 31.274, 632.170],
-  ["M9", 35.274, 632.170],
-  ["M9", 39.274, 632.170],
-  ["M9", 43.274, 632.170],
-  ["M9", 31.274, 682.170],
-  ["M9", 35.274, 682.170],
-  ["M9", 39.274, 682.170],
-  ["M9", 43.274, 682.170],
-  ["M9", 31.274, 732.170],
-  ["M9", 35.274, 732.170],
-  ["M9", 39.274, 732.170],
-  ["M9", 43.274, 732.170],
-  ["M9", 31.274, 782.170],
-  ["M9", 35.274, 782.170],
-  ["M9", 39.274, 782.170],
-  ["M9", 43.274, 782.170],
-  ["M9", 31.274, 832.170],
-  ["M9", 35.274, 832.170],
-  ["M9", 39.274, 832.170],
-  ["M9", 43.274, 832.170],
-  ["M9", 31.274, 882.170],
-  ["M9", 35.274, 882.170],
-  ["M9", 39.274, 882.170],
-  ["M9", 43.274, 882.170],
-  ["M9", 31.274, 932.170],
-  ["M9", 35.274, 932.170],
-  ["M9", 39.274, 932.170],
-  ["M9", 43.274, 932.170],
-  ["M9", 31.274, 982.170],
-  ["M9", 35.274, 982.170],
-  ["M9", 39.274, 982.170],
-  ["M9", 43.274, 982.170],
-  ["M9", 31.274, 1032.170],
-  ["M9", 35.274, 1032.170],
-  ["M9", 39.274, 1032.170],
-  ["M9", 43.274, 1032.170],
-  ["M9", 131.274, 32.170],
-  ["M9", 135.274, 32.170],
-  ["M9", 139.274, 32.170],
-  ["M9", 143.274, 32.170],
-  ["M9", 131.274, 82.170],
-  ["M9", 135.274, 82.170],
-  ["M9", 139.274, 82.170],
-  ["M9", 143.274, 82.170],
-  ["M9", 131.274, 132.170],
-  ["M9", 135.274, 132.170],
-  ["M9", 139.274, 132.170],
-  ["M9", 143.274, 132.170],
-  ["M9", 131.274, 182.170],
-  ["M9", 135.274, 182.170],
-  ["M9", 139.274, 182.170],
-  ["M9", 143.274, 182.170],
-  ["M9", 131.274, 232.170],
-  ["M9", 135.274, 232.170],
-  ["M9", 139.274, 232.170],
-  ["M9", 143.274, 232.170],
-  ["M9", 131.274, 282.170],
-  ["M9", 135.274, 282.170],
-  ["M9", 139.274, 282.170],
-  ["M9", 143.274, 282.170],
-  ["M9", 131.274, 332.170],
-  ["M9", 135.274, 332.170],
-  ["M9", 139.274, 332.170],
-  ["M9", 143.274, 332.170],
-  ["M9", 131.274, 382.170],
-  ["M9", 135.274, 382.170],
-  ["M9", 139.274, 382.170],
-  ["M9", 143.274, 382.170],
-  ["M9", 131.274, 432.170],
-  ["M9", 135.274, 432.170],
-  ["M9", 139.274, 432.170],
-  ["M9", 143.274, 432.170],
-  ["M9", 131.274, 482.170],
-  ["M9", 135.274, 482.170],
-  ["M9", 139.274, 482.170],
-  ["M9", 143.274, 482.170],
-  ["M9", 131.274, 532.170],
-  ["M9", 135.274, 532.170],
-  ["M9", 139.274, 532.170],
-  ["M9", 143.274, 532.170],
-  ["M9", 131.274, 582.170],
-  ["M9", 135.274, 582.170],
-  ["M9", 139.274, 582.170],
-  ["M9", 143.274, 582.170],
-  ["M9", 131.274, 632.170],
-  ["M9", 135.274, 632.170],
-  ["M9", 139.274, 632.170],
-  ["M9", 143.274, 632.170],
-  ["M9", 131.274, 682.170],
-  ["M9", 135.274, 682.170],
-  ["M9", 139.274, 682.170],
-  ["M9", 143.274, 682.170],
-  ["M9", 131.274, 732.170],
-  ["M9", 135.274, 732.170],
-  ["M9", 139.274, 732.170],
-  ["M9", 143.274, 732.170],
-  ["M9", 131.274, 782.170],
-  ["M9", 135.274, 782.170],
-  ["M9", 139.274, 782.170],
-  ["M9", 143.274, 782.170],
-  ["M9", 131.274, 832.170],
-  ["M9", 135.274, 832.170],
-  ["M9", 139.274, 832.170],
-  ["M9", 143.274, 832.170],
-  ["M9", 131.274, 882.170],
-  ["M9", 135.274, 882.170],
-  ["M9", 139.274, 882.170],
-  ["M9", 143.274, 882.170],
-  ["M9", 131.274, 932.170],
-  ["M9", 135.274, 932.170],
-  ["M9", 139.274, 932.170],
-  ["M9", 143.274, 932.170],
-  ["M9", 131.274, 982.170],
-  ["M9", 135.274, 982.170],
-  ["M9", 139.274, 982.170],
-  ["M9", 143.274, 982.170],
-  ["M9", 131.274, 1032.170],
-  ["M9", 135.274, 1032.170],
-  ["M9", 139.274, 1032.170],
-  ["M9", 143.274, 1032.170],
-  ["M9", 231.274, 32.170],
-  ["M9", 235.274, 32.170],
-  ["M9", 239.274, 32.170],
-  ["M9", 243.274, 32.170],
-  ["M9", 231.274, 82.170],
-  ["M9", 235.274, 82.170],
-  ["M9", 239.274, 82.170],
-  ["M9", 243.274, 82.170],
-  ["M9", 231.274, 132.170],
-  ["M9", 235.274, 132.170],
-  ["M9", 239.274, 132.170],
-  ["M9", 243.274, 132.170],
-  ["M9", 231.274, 182.170],
-  ["M9", 235.274, 182.170],
-  ["M9", 239.274, 182.170],
-  ["M9", 243.274, 182.170],
-  ["M9", 231.274, 232.170],
-  ["M9", 235.274, 232.170],
-  ["M9", 239.274, 232.170],
-  ["M9", 243.274, 232.170],
-  ["M9", 231.274, 282.170],
-  ["M9", 235.274, 282.170],
-  ["M9", 239.274, 282.170],
-  ["M9", 243.274, 282.170],
-  ["M9", 231.274, 332.170],
-  ["M9", 235.274, 332.170],
-  ["M9", 239.274, 332.170],
-  ["M9", 243.274, 332.170],
-  ["M9", 231.274, 382.170],
-  ["M9", 235.274, 382.170],
-  ["M9", 239.274, 382.170],
-  ["M9", 243.274, 382.170],
-  ["M9", 231.274, 432.170],
-  ["M9", 235.274, 432.170],
-  ["M9", 239.274, 432.170],
-  ["M9", 243.274, 432.170],
-  ["M9", 231.274, 482.170],
-  ["M9", 235.274, 482.170],
-  ["M9", 239.274, 482.170],
-  ["M9", 243.274, 482.170],
-  ["M9", 231.274, 532.170],
-  ["M9", 235.274, 532.170],
-  ["M9", 239.274, 532.170],
-  ["M9", 243.274, 532.170],
-  ["M9", 231.274, 582.170],
-  ["M9", 235.274, 582.170],
-  ["M9", 239.274, 582.170],
-  ["M9", 243.274, 582.170],
-  ["M9", 231.274, 632.170],
-  ["M9", 235.274, 632.170],
-  ["M9", 239.274, 632.170],
-  ["M9", 243.274, 632.170],
-  ["M9", 231.274, 682.170],
-  ["M9", 235.274, 682.170],
-  ["M9", 239.274, 682.170],
-  ["M9", 243.274, 682.170],
-  ["M9", 231.274, 732.170],
-  ["M9", 235.274, 732.170],
-  ["M9", 239.274, 732.170],
-  ["M9", 243.274, 732.170],
-  ["M9", 231.274, 782.170],
-  ["M9", 235.274, 782.170],
-  ["M9", 239.274, 782.170],
-  ["M9", 243.274, 782.170],
-  ["M9", 231.274, 832.170],
-  ["M9", 235.274, 832.170],
-  ["M9", 239.274, 832.170],
-  ["M9", 243.274, 832.170],
-  ["M9", 231.274, 882.170],
-  ["M9", 235.274, 882.170],
-  ["M9", 239.274, 882.170],
-  ["M9", 243.274, 882.170],
-  ["M9", 231.274, 932.170],
-  ["M9", 235.274, 932.170],
-  ["M9", 239.274, 932.170],
-  ["M9", 243.274, 932.170],
-  ["M9", 231.274, 982.170],
-  ["M9", 235.274, 982.170],
-  ["M9", 239.274, 982.170],
-  ["M9", 243.274, 982.170],
-  ["M9", 231.274, 1032.170],
-  ["M9", 235.274, 1032.170],
-  ["M9", 239.274, 1032.170],
-  ["M9", 243.274, 1032.170],
-  ["M9", 331.274, 32.170],
-  ["M9", 335.274, 32.170],
-  ["M9", 339.274, 32.170],
-  ["M9", 343.274, 32.170],
-  ["M9", 331.274, 82.170],
-  ["M9", 335.274, 82.170],
-  ["M9", 339.274, 82.170],
-  ["M9", 343.274, 82.170],
-  ["M9", 331.274, 132.170],
-  ["M9", 335.274, 132.170],
-  ["M9", 339.274, 132.170],
-  ["M9", 343.274, 132.170],
-  ["M9", 331.274, 182.170],
-  ["M9", 335.274, 182.170],
-  ["M9", 339.274, 182.170],
-  ["M9", 343.274, 182.170],
-  ["M9", 331.274, 232.170],
-  ["M9", 335.274, 232.170],
-  ["M9", 339.274, 232.170],
-  ["M9", 343.274, 232.170],
-  ["M9", 331.274, 282.170],
-  ["M9", 335.274, 282.170],
-  ["M9", 339.274, 282.170],
-  ["M9", 343.274, 282.170],
-  ["M9", 331.274, 332.170],
-  ["M9", 335.274, 332.170],
-  ["M9", 339.274, 332.170],
-  ["M9", 343.274, 332.170],
-  ["M9", 331.274, 382.170],
-  ["M9", 335.274, 382.170],
-  ["M9", 339.274, 382.170],
-  ["M9", 343.274, 382.170],
-  ["M9", 331.274, 432.170],
-  ["M9", 335.274, 432.170],
-  ["M9", 339.274, 432.170],
-  ["M9", 343.274, 432.170],
-  ["M9", 331.274, 482.170],
-  ["M9", 335.274, 482.170],
-  ["M9", 339.274, 482.170],
-  ["M9", 343.274, 482.170],
-  ["M9", 331.274, 532.170],
-  ["M9", 335.274, 532.170],
-  ["M9", 339.274, 532.170],
-  ["M9", 343.274, 532.170],
-  ["M9", 331.274, 582.170],
-  ["M9", 335.274, 582.170],
-  ["M9", 339.274, 582.170],
-  ["M9", 343.274, 582.170],
-  ["M9", 331.274, 632.170],
-  ["M9", 335.274, 632.170],
-  ["M9", 339.274, 632.170],
-  ["M9", 343.274, 632.170],
-  ["M9", 331.274, 682.170],
-  ["M9", 335.274, 682.170],
-  ["M9", 339.274, 682.170],
-  ["M9", 343.274, 682.170],
-  ["M9", 331.274, 732.170],
-  ["M9", 335.274, 732.170],
-  ["M9", 339.274, 732.170],
-  ["M9", 343.274, 732.170],
-  ["M9", 331.274, 782.170],
-  ["M9", 335.274, 782.170],
-  ["M9", 339.274, 782.170],
-  ["M9", 343.274, 782.170],
-  ["M9", 331.274, 832.170],
-  ["M9", 335.274, 832.170],
-  ["M9", 339.274, 832.170],
-  ["M9", 343.274, 832.170],
-  ["M9", 331.274, 882.170],
-  ["M9", 335.274, 882.170],
-  ["M9", 339.274, 882.170],
-  ["M9", 343.274, 882.170],
-  ["M9", 331.274, 932.170],
-  ["M9", 335.274, 932.170],
-  ["M9", 339.274, 932.170],
-  ["M9", 343.274, 932.170],
-  ["M9", 331.274, 982.170],
-  ["M9", 335.274, 982.170],
-  ["M9", 339.274, 982.170],
-  ["M9", 343.274, 982.170],
-  ["M9", 331.274, 1032.170],
-  ["M9", 335.274, 1032.170],
-  ["M9", 339.274, 1032.170],
-  ["M9", 343.274, 1032.170],
+  ["M9", 31.166, 32.170],
+  ["M9", 35.166, 32.170],
+  ["M9", 39.166, 32.170],
+  ["M9", 43.166, 32.170],
+  ["M9", 31.166, 82.170],
+  ["M9", 35.166, 82.170],
+  ["M9", 39.166, 82.170],
+  ["M9", 43.166, 82.170],
+  ["M9", 31.166, 132.170],
+  ["M9", 35.166, 132.170],
+  ["M9", 39.166, 132.170],
+  ["M9", 43.166, 132.170],
+  ["M9", 31.166, 182.170],
+  ["M9", 35.166, 182.170],
+  ["M9", 39.166, 182.170],
+  ["M9", 43.166, 182.170],
+  ["M9", 31.166, 232.170],
+  ["M9", 35.166, 232.170],
+  ["M9", 39.166, 232.170],
+  ["M9", 43.166, 232.170],
+  ["M9", 31.166, 282.170],
+  ["M9", 35.166, 282.170],
+  ["M9", 39.166, 282.170],
+  ["M9", 43.166, 282.170],
+  ["M9", 31.166, 332.170],
+  ["M9", 35.166, 332.170],
+  ["M9", 39.166, 332.170],
+  ["M9", 43.166, 332.170],
+  ["M9", 31.166, 382.170],
+  ["M9", 35.166, 382.170],
+  ["M9", 39.166, 382.170],
+  ["M9", 43.166, 382.170],
+  ["M9", 31.166, 432.170],
+  ["M9", 35.166, 432.170],
+  ["M9", 39.166, 432.170],
+  ["M9", 43.166, 432.170],
+  ["M9", 31.166, 482.170],
+  ["M9", 35.166, 482.170],
+  ["M9", 39.166, 482.170],
+  ["M9", 43.166, 482.170],
+  ["M9", 31.166, 532.170],
+  ["M9", 35.166, 532.170],
+  ["M9", 39.166, 532.170],
+  ["M9", 43.166, 532.170],
+  ["M9", 31.166, 582.170],
+  ["M9", 35.166, 582.170],
+  ["M9", 39.166, 582.170],
+  ["M9", 43.166, 582.170],
+  ["M9", 31.166, 632.170],
+  ["M9", 35.166, 632.170],
+  ["M9", 39.166, 632.170],
+  ["M9", 43.166, 632.170],
+  ["M9", 31.166, 682.170],
+  ["M9", 35.166, 682.170],
+  ["M9", 39.166, 682.170],
+  ["M9", 43.166, 682.170],
+  ["M9", 31.166, 732.170],
+  ["M9", 35.166, 732.170],
+  ["M9", 39.166, 732.170],
+  ["M9", 43.166, 732.170],
+  ["M9", 31.166, 782.170],
+  ["M9", 35.166, 782.170],
+  ["M9", 39.166, 782.170],
+  ["M9", 43.166, 782.170],
+  ["M9", 31.166, 832.170],
+  ["M9", 35.166, 832.170],
+  ["M9", 39.166, 832.170],
+  ["M9", 43.166, 832.170],
+  ["M9", 31.166, 882.170],
+  ["M9", 35.166, 882.170],
+  ["M9", 39.166, 882.170],
+  ["M9", 43.166, 882.170],
+  ["M9", 31.166, 932.170],
+  ["M9", 35.166, 932.170],
+  ["M9", 39.166, 932.170],
+  ["M9", 43.166, 932.170],
+  ["M9", 31.166, 982.170],
+  ["M9", 35.166, 982.170],
+  ["M9", 39.166, 982.170],
+  ["M9", 43.166, 982.170],
+  ["M9", 31.166, 1032.170],
+  ["M9", 35.166, 1032.170],
+  ["M9", 39.166, 1032.170],
+  ["M9", 43.166, 1032.170],
+  ["M9", 131.166, 32.170],
+  ["M9", 135.166, 32.170],
+  ["M9", 139.166, 32.170],
+  ["M9", 143.166, 32.170],
+  ["M9", 131.166, 82.170],
+  ["M9", 135.166, 82.170],
+  ["M9", 139.166, 82.170],
+  ["M9", 143.166, 82.170],
+  ["M9", 131.166, 132.170],
+  ["M9", 135.166, 132.170],
+  ["M9", 139.166, 132.170],
+  ["M9", 143.166, 132.170],
+  ["M9", 131.166, 182.170],
+  ["M9", 135.166, 182.170],
+  ["M9", 139.166, 182.170],
+  ["M9", 143.166, 182.170],
+  ["M9", 131.166, 232.170],
+  ["M9", 135.166, 232.170],
+  ["M9", 139.166, 232.170],
+  ["M9", 143.166, 232.170],
+  ["M9", 131.166, 282.170],
+  ["M9", 135.166, 282.170],
+  ["M9", 139.166, 282.170],
+  ["M9", 143.166, 282.170],
+  ["M9", 131.166, 332.170],
+  ["M9", 135.166, 332.170],
+  ["M9", 139.166, 332.170],
+  ["M9", 143.166, 332.170],
+  ["M9", 131.166, 382.170],
+  ["M9", 135.166, 382.170],
+  ["M9", 139.166, 382.170],
+  ["M9", 143.166, 382.170],
+  ["M9", 131.166, 432.170],
+  ["M9", 135.166, 432.170],
+  ["M9", 139.166, 432.170],
+  ["M9", 143.166, 432.170],
+  ["M9", 131.166, 482.170],
+  ["M9", 135.166, 482.170],
+  ["M9", 139.166, 482.170],
+  ["M9", 143.166, 482.170],
+  ["M9", 131.166, 532.170],
+  ["M9", 135.166, 532.170],
+  ["M9", 139.166, 532.170],
+  ["M9", 143.166, 532.170],
+  ["M9", 131.166, 582.170],
+  ["M9", 135.166, 582.170],
+  ["M9", 139.166, 582.170],
+  ["M9", 143.166, 582.170],
+  ["M9", 131.166, 632.170],
+  ["M9", 135.166, 632.170],
+  ["M9", 139.166, 632.170],
+  ["M9", 143.166, 632.170],
+  ["M9", 131.166, 682.170],
+  ["M9", 135.166, 682.170],
+  ["M9", 139.166, 682.170],
+  ["M9", 143.166, 682.170],
+  ["M9", 131.166, 732.170],
+  ["M9", 135.166, 732.170],
+  ["M9", 139.166, 732.170],
+  ["M9", 143.166, 732.170],
+  ["M9", 131.166, 782.170],
+  ["M9", 135.166, 782.170],
+  ["M9", 139.166, 782.170],
+  ["M9", 143.166, 782.170],
+  ["M9", 131.166, 832.170],
+  ["M9", 135.166, 832.170],
+  ["M9", 139.166, 832.170],
+  ["M9", 143.166, 832.170],
+  ["M9", 131.166, 882.170],
+  ["M9", 135.166, 882.170],
+  ["M9", 139.166, 882.170],
+  ["M9", 143.166, 882.170],
+  ["M9", 131.166, 932.170],
+  ["M9", 135.166, 932.170],
+  ["M9", 139.166, 932.170],
+  ["M9", 143.166, 932.170],
+  ["M9", 131.166, 982.170],
+  ["M9", 135.166, 982.170],
+  ["M9", 139.166, 982.170],
+  ["M9", 143.166, 982.170],
+  ["M9", 131.166, 1032.170],
+  ["M9", 135.166, 1032.170],
+  ["M9", 139.166, 1032.170],
+  ["M9", 143.166, 1032.170],
+  ["M9", 231.166, 32.170],
+  ["M9", 235.166, 32.170],
+  ["M9", 239.166, 32.170],
+  ["M9", 243.166, 32.170],
+  ["M9", 231.166, 82.170],
+  ["M9", 235.166, 82.170],
+  ["M9", 239.166, 82.170],
+  ["M9", 243.166, 82.170],
+  ["M9", 231.166, 132.170],
+  ["M9", 235.166, 132.170],
+  ["M9", 239.166, 132.170],
+  ["M9", 243.166, 132.170],
+  ["M9", 231.166, 182.170],
+  ["M9", 235.166, 182.170],
+  ["M9", 239.166, 182.170],
+  ["M9", 243.166, 182.170],
+  ["M9", 231.166, 232.170],
+  ["M9", 235.166, 232.170],
+  ["M9", 239.166, 232.170],
+  ["M9", 243.166, 232.170],
+  ["M9", 231.166, 282.170],
+  ["M9", 235.166, 282.170],
+  ["M9", 239.166, 282.170],
+  ["M9", 243.166, 282.170],
+  ["M9", 231.166, 332.170],
+  ["M9", 235.166, 332.170],
+  ["M9", 239.166, 332.170],
+  ["M9", 243.166, 332.170],
+  ["M9", 231.166, 382.170],
+  ["M9", 235.166, 382.170],
+  ["M9", 239.166, 382.170],
+  ["M9", 243.166, 382.170],
+  ["M9", 231.166, 432.170],
+  ["M9", 235.166, 432.170],
+  ["M9", 239.166, 432.170],
+  ["M9", 243.166, 432.170],
+  ["M9", 231.166, 482.170],
+  ["M9", 235.166, 482.170],
+  ["M9", 239.166, 482.170],
+  ["M9", 243.166, 482.170],
+  ["M9", 231.166, 532.170],
+  ["M9", 235.166, 532.170],
+  ["M9", 239.166, 532.170],
+  ["M9", 243.166, 532.170],
+  ["M9", 231.166, 582.170],
+  ["M9", 235.166, 582.170],
+  ["M9", 239.166, 582.170],
+  ["M9", 243.166, 582.170],
+  ["M9", 231.166, 632.170],
+  ["M9", 235.166, 632.170],
+  ["M9", 239.166, 632.170],
+  ["M9", 243.166, 632.170],
+  ["M9", 231.166, 682.170],
+  ["M9", 235.166, 682.170],
+  ["M9", 239.166, 682.170],
+  ["M9", 243.166, 682.170],
+  ["M9", 231.166, 732.170],
+  ["M9", 235.166, 732.170],
+  ["M9", 239.166, 732.170],
+  ["M9", 243.166, 732.170],
+  ["M9", 231.166, 782.170],
+  ["M9", 235.166, 782.170],
+  ["M9", 239.166, 782.170],
+  ["M9", 243.166, 782.170],
+  ["M9", 231.166, 832.170],
+  ["M9", 235.166, 832.170],
+  ["M9", 239.166, 832.170],
+  ["M9", 243.166, 832.170],
+  ["M9", 231.166, 882.170],
+  ["M9", 235.166, 882.170],
+  ["M9", 239.166, 882.170],
+  ["M9", 243.166, 882.170],
+  ["M9", 231.166, 932.170],
+  ["M9", 235.166, 932.170],
+  ["M9", 239.166, 932.170],
+  ["M9", 243.166, 932.170],
+  ["M9", 231.166, 982.170],
+  ["M9", 235.166, 982.170],
+  ["M9", 239.166, 982.170],
+  ["M9", 243.166, 982.170],
+  ["M9", 231.166, 1032.170],
+  ["M9", 235.166, 1032.170],
+  ["M9", 239.166, 1032.170],
+  ["M9", 243.166, 1032.170],
+  ["M9", 331.166, 32.170],
+  ["M9", 335.166, 32.170],
+  ["M9", 339.166, 32.170],
+  ["M9", 343.166, 32.170],
+  ["M9", 331.166, 82.170],
+  ["M9", 335.166, 82.170],
+  ["M9", 339.166, 82.170],
+  ["M9", 343.166, 82.170],
+  ["M9", 331.166, 132.170],
+  ["M9", 335.166, 132.170],
+  ["M9", 339.166, 132.170],
+  ["M9", 343.166, 132.170],
+  ["M9", 331.166, 182.170],
+  ["M9", 335.166, 182.170],
+  ["M9", 339.166, 182.170],
+  ["M9", 343.166, 182.170],
+  ["M9", 331.166, 232.170],
+  ["M9", 335.166, 232.170],
+  ["M9", 339.166, 232.170],
+  ["M9", 343.166, 232.170],
+  ["M9", 331.166, 282.170],
+  ["M9", 335.166, 282.170],
+  ["M9", 339.166, 282.170],
+  ["M9", 343.166, 282.170],
+  ["M9", 331.166, 332.170],
+  ["M9", 335.166, 332.170],
+  ["M9", 339.166, 332.170],
+  ["M9", 343.166, 332.170],
+  ["M9", 331.166, 382.170],
+  ["M9", 335.166, 382.170],
+  ["M9", 339.166, 382.170],
+  ["M9", 343.166, 382.170],
+  ["M9", 331.166, 432.170],
+  ["M9", 335.166, 432.170],
+  ["M9", 339.166, 432.170],
+  ["M9", 343.166, 432.170],
+  ["M9", 331.166, 482.170],
+  ["M9", 335.166, 482.170],
+  ["M9", 339.166, 482.170],
+  ["M9", 343.166, 482.170],
+  ["M9", 331.166, 532.170],
+  ["M9", 335.166, 532.170],
+  ["M9", 339.166, 532.170],
+  ["M9", 343.166, 532.170],
+  ["M9", 331.166, 582.170],
+  ["M9", 335.166, 582.170],
+  ["M9", 339.166, 582.170],
+  ["M9", 343.166, 582.170],
+  ["M9", 331.166, 632.170],
+  ["M9", 335.166, 632.170],
+  ["M9", 339.166, 632.170],
+  ["M9", 343.166, 632.170],
+  ["M9", 331.166, 682.170],
+  ["M9", 335.166, 682.170],
+  ["M9", 339.166, 682.170],
+  ["M9", 343.166, 682.170],
+  ["M9", 331.166, 732.170],
+  ["M9", 335.166, 732.170],
+  ["M9", 339.166, 732.170],
+  ["M9", 343.166, 732.170],
+  ["M9", 331.166, 782.170],
+  ["M9", 335.166, 782.170],
+  ["M9", 339.166, 782.170],
+  ["M9", 343.166, 782.170],
+  ["M9", 331.166, 832.170],
+  ["M9", 335.166, 832.170],
+  ["M9", 339.166, 832.170],
+  ["M9", 343.166, 832.170],
+  ["M9", 331.166, 882.170],
+  ["M9", 335.166, 882.170],
+  ["M9", 339.166, 882.170],
+  ["M9", 343.166, 882.170],
+  ["M9", 331.166, 932.170],
+  ["M9", 335.166, 932.170],
+  ["M9", 339.166, 932.170],
+  ["M9", 343.166, 932.170],
+  ["M9", 331.166, 982.170],
+  ["M9", 335.166, 982.170],
+  ["M9", 339.166, 982.170],
+  ["M9", 343.166, 982.170],
+  ["M9", 331.166, 1032.170],
+  ["M9", 335.166, 1032.170],
+  ["M9", 339.166, 1032.170],
+  ["M9", 343.166, 1032.170],
 ]
 sources.VSS = [
-  ["M9", 81.274, 32.170],
-  ["M9", 85.274, 32.170],
-  ["M9", 89.274, 32.170],
-  ["M9", 93.274, 32.170],
-  ["M9", 81.274, 82.170],
-  ["M9", 85.274, 82.170],
-  ["M9", 89.274, 82.170],
-  ["M9", 93.274, 82.170],
-  ["M9", 81.274, 132.170],
-  ["M9", 85.274, 132.170],
-  ["M9", 89.274, 132.170],
-  ["M9", 93.274, 132.170],
-  ["M9", 81.274, 182.170],
-  ["M9", 85.274, 182.170],
-  ["M9", 89.274, 182.170],
-  ["M9", 93.274, 182.170],
-  ["M9", 81.274, 232.170],
-  ["M9", 85.274, 232.170],
-  ["M9", 89.274, 232.170],
-  ["M9", 93.274, 232.170],
-  ["M9", 81.274, 282.170],
-  ["M9", 85.274, 282.170],
-  ["M9", 89.274, 282.170],
-  ["M9", 93.274, 282.170],
-  ["M9", 81.274, 332.170],
-  ["M9", 85.274, 332.170],
-  ["M9", 89.274, 332.170],
-  ["M9", 93.274, 332.170],
-  ["M9", 81.274, 382.170],
-  ["M9", 85.274, 382.170],
-  ["M9", 89.274, 382.170],
-  ["M9", 93.274, 382.170],
-  ["M9", 81.274, 432.170],
-  ["M9", 85.274, 432.170],
-  ["M9", 89.274, 432.170],
-  ["M9", 93.274, 432.170],
-  ["M9", 81.274, 482.170],
-  ["M9", 85.274, 482.170],
-  ["M9", 89.274, 482.170],
-  ["M9", 93.274, 482.170],
-  ["M9", 81.274, 532.170],
-  ["M9", 85.274, 532.170],
-  ["M9", 89.274, 532.170],
-  ["M9", 93.274, 532.170],
-  ["M9", 81.274, 582.170],
-  ["M9", 85.274, 582.170],
-  ["M9", 89.274, 582.170],
-  ["M9", 93.274, 582.170],
-  ["M9", 81.274, 632.170],
-  ["M9", 85.274, 632.170],
-  ["M9", 89.274, 632.170],
-  ["M9", 93.274, 632.170],
-  ["M9", 81.274, 682.170],
-  ["M9", 85.274, 682.170],
-  ["M9", 89.274, 682.170],
-  ["M9", 93.274, 682.170],
-  ["M9", 81.274, 732.170],
-  ["M9", 85.274, 732.170],
-  ["M9", 89.274, 732.170],
-  ["M9", 93.274, 732.170],
-  ["M9", 81.274, 782.170],
-  ["M9", 85.274, 782.170],
-  ["M9", 89.274, 782.170],
-  ["M9", 93.274, 782.170],
-  ["M9", 81.274, 832.170],
-  ["M9", 85.274, 832.170],
-  ["M9", 89.274, 832.170],
-  ["M9", 93.274, 832.170],
-  ["M9", 81.274, 882.170],
-  ["M9", 85.274, 882.170],
-  ["M9", 89.274, 882.170],
-  ["M9", 93.274, 882.170],
-  ["M9", 81.274, 932.170],
-  ["M9", 85.274, 932.170],
-  ["M9", 89.274, 932.170],
-  ["M9", 93.274, 932.170],
-  ["M9", 81.274, 982.170],
-  ["M9", 85.274, 982.170],
-  ["M9", 89.274, 982.170],
-  ["M9", 93.274, 982.170],
-  ["M9", 81.274, 1032.170],
-  ["M9", 85.274, 1032.170],
-  ["M9", 89.274, 1032.170],
-  ["M9", 93.274, 1032.170],
-  ["M9", 181.274, 32.170],
-  ["M9", 185.274, 32.170],
-  ["M9", 189.274, 32.170],
-  ["M9", 193.274, 32.170],
-  ["M9", 181.274, 82.170],
-  ["M9", 185.274, 82.170],
-  ["M9", 189.274, 82.170],
-  ["M9", 193.274, 82.170],
-  ["M9", 181.274, 132.170],
-  ["M9", 185.274, 132.170],
-  ["M9", 189.274, 132.170],
-  ["M9", 193.274, 132.170],
-  ["M9", 181.274, 182.170],
-  ["M9", 185.274, 182.170],
-  ["M9", 189.274, 182.170],
-  ["M9", 193.274, 182.170],
-  ["M9", 181.274, 232.170],
-  ["M9", 185.274, 232.170],
-  ["M9", 189.274, 232.170],
-  ["M9", 193.274, 232.170],
-  ["M9", 181.274, 282.170],
-  ["M9", 185.274, 282.170],
-  ["M9", 189.274, 282.170],
-  ["M9", 193.274, 282.170],
-  ["M9", 181.274, 332.170],
-  ["M9", 185.274, 332.170],
-  ["M9", 189.274, 332.170],
-  ["M9", 193.274, 332.170],
-  ["M9", 181.274, 382.170],
-  ["M9", 185.274, 382.170],
-  ["M9", 189.274, 382.170],
-  ["M9", 193.274, 382.170],
-  ["M9", 181.274, 432.170],
-  ["M9", 185.274, 432.170],
-  ["M9", 189.274, 432.170],
-  ["M9", 193.274, 432.170],
-  ["M9", 181.274, 482.170],
-  ["M9", 185.274, 482.170],
-  ["M9", 189.274, 482.170],
-  ["M9", 193.274, 482.170],
-  ["M9", 181.274, 532.170],
-  ["M9", 185.274, 532.170],
-  ["M9", 189.274, 532.170],
-  ["M9", 193.274, 532.170],
-  ["M9", 181.274, 582.170],
-  ["M9", 185.274, 582.170],
-  ["M9", 189.274, 582.170],
-  ["M9", 193.274, 582.170],
-  ["M9", 181.274, 632.170],
-  ["M9", 185.274, 632.170],
-  ["M9", 189.274, 632.170],
-  ["M9", 193.274, 632.170],
-  ["M9", 181.274, 682.170],
-  ["M9", 185.274, 682.170],
-  ["M9", 189.274, 682.170],
-  ["M9", 193.274, 682.170],
-  ["M9", 181.274, 732.170],
-  ["M9", 185.274, 732.170],
-  ["M9", 189.274, 732.170],
-  ["M9", 193.274, 732.170],
-  ["M9", 181.274, 782.170],
-  ["M9", 185.274, 782.170],
-  ["M9", 189.274, 782.170],
-  ["M9", 193.274, 782.170],
-  ["M9", 181.274, 832.170],
-  ["M9", 185.274, 832.170],
-  ["M9", 189.274, 832.170],
-  ["M9", 193.274, 832.170],
-  ["M9", 181.274, 882.170],
-  ["M9", 185.274, 882.170],
-  ["M9", 189.274, 882.170],
-  ["M9", 193.274, 882.170],
-  ["M9", 181.274, 932.170],
-  ["M9", 185.274, 932.170],
-  ["M9", 189.274, 932.170],
-  ["M9", 193.274, 932.170],
-  ["M9", 181.274, 982.170],
-  ["M9", 185.274, 982.170],
-  ["M9", 189.274, 982.170],
-  ["M9", 193.274, 982.170],
-  ["M9", 181.274, 1032.170],
-  ["M9", 185.274, 1032.170],
-  ["M9", 189.274, 1032.170],
-  ["M9", 193.274, 1032.170],
-  ["M9", 281.274, 32.170],
-  ["M9", 285.274, 32.170],
-  ["M9", 289.274, 32.170],
-  ["M9", 293.274, 32.170],
-  ["M9", 281.274, 82.170],
-  ["M9", 285.274, 82.170],
-  ["M9", 289.274, 82.170],
-  ["M9", 293.274, 82.170],
-  ["M9", 281.274, 132.170],
-  ["M9", 285.274, 132.170],
-  ["M9", 289.274, 132.170],
-  ["M9", 293.274, 132.170],
-  ["M9", 281.274, 182.170],
-  ["M9", 285.274, 182.170],
-  ["M9", 289.274, 182.170],
-  ["M9", 293.274, 182.170],
-  ["M9", 281.274, 232.170],
-  ["M9", 285.274, 232.170],
-  ["M9", 289.274, 232.170],
-  ["M9", 293.274, 232.170],
-  ["M9", 281.274, 282.170],
-  ["M9", 285.274, 282.170],
-  ["M9", 289.274, 282.170],
-  ["M9", 293.274, 282.170],
-  ["M9", 281.274, 332.170],
-  ["M9", 285.274, 332.170],
-  ["M9", 289.274, 332.170],
-  ["M9", 293.274, 332.170],
-  ["M9", 281.274, 382.170],
-  ["M9", 285.274, 382.170],
-  ["M9", 289.274, 382.170],
-  ["M9", 293.274, 382.170],
-  ["M9", 281.274, 432.170],
-  ["M9", 285.274, 432.170],
-  ["M9", 289.274, 432.170],
-  ["M9", 293.274, 432.170],
-  ["M9", 281.274, 482.170],
-  ["M9", 285.274, 482.170],
-  ["M9", 289.274, 482.170],
-  ["M9", 293.274, 482.170],
-  ["M9", 281.274, 532.170],
-  ["M9", 285.274, 532.170],
-  ["M9", 289.274, 532.170],
-  ["M9", 293.274, 532.170],
-  ["M9", 281.274, 582.170],
-  ["M9", 285.274, 582.170],
-  ["M9", 289.274, 582.170],
-  ["M9", 293.274, 582.170],
-  ["M9", 281.274, 632.170],
-  ["M9", 285.274, 632.170],
-  ["M9", 289.274, 632.170],
-  ["M9", 293.274, 632.170],
-  ["M9", 281.274, 682.170],
-  ["M9", 285.274, 682.170],
-  ["M9", 289.274, 682.170],
-  ["M9", 293.274, 682.170],
-  ["M9", 281.274, 732.170],
-  ["M9", 285.274, 732.170],
-  ["M9", 289.274, 732.170],
-  ["M9", 293.274, 732.170],
-  ["M9", 281.274, 782.170],
-  ["M9", 285.274, 782.170],
-  ["M9", 289.274, 782.170],
-  ["M9", 293.274, 782.170],
-  ["M9", 281.274, 832.170],
-  ["M9", 285.274, 832.170],
-  ["M9", 289.274, 832.170],
-  ["M9", 293.274, 832.170],
-  ["M9", 281.274, 882.170],
-  ["M9", 285.274, 882.170],
-  ["M9", 289.274, 882.170],
-  ["M9", 293.274, 882.170],
-  ["M9", 281.274, 932.170],
-  ["M9", 285.274, 932.170],
-  ["M9", 289.274, 932.170],
-  ["M9", 293.274, 932.170],
-  ["M9", 281.274, 982.170],
-  ["M9", 285.274, 982.170],
-  ["M9", 289.274, 982.170],
-  ["M9", 293.274, 982.170],
-  ["M9", 281.274, 1032.170],
-  ["M9", 285.274, 1032.170],
-  ["M9", 289.274, 1032.170],
-  ["M9", 293.274, 1032.170],
-  ["M9", 381.274, 32.170],
-  ["M9", 385.274, 32.170],
-  ["M9", 389.274, 32.170],
-  ["M9", 393.274, 32.170],
-  ["M9", 381.274, 82.170],
-  ["M9", 385.274, 82.170],
-  ["M9", 389.274, 82.170],
-  ["M9", 393.274, 82.170],
-  ["M9", 381.274, 132.170],
-  ["M9", 385.274, 132.170],
-  ["M9", 389.274, 132.170],
-  ["M9", 393.274, 132.170],
-  ["M9", 381.274, 182.170],
-  ["M9", 385.274, 182.170],
-  ["M9", 389.274, 182.170],
-  ["M9", 393.274, 182.170],
-  ["M9", 381.274, 232.170],
-  ["M9", 385.274, 232.170],
-  ["M9", 389.274, 232.170],
-  ["M9", 393.274, 232.170],
-  ["M9", 381.274, 282.170],
-  ["M9", 385.274, 282.170],
-  ["M9", 389.274, 282.170],
-  ["M9", 393.274, 282.170],
-  ["M9", 381.274, 332.170],
-  ["M9", 385.274, 332.170],
-  ["M9", 389.274, 332.170],
-  ["M9", 393.274, 332.170],
-  ["M9", 381.274, 382.170],
-  ["M9", 385.274, 382.170],
-  ["M9", 389.274, 382.170],
-  ["M9", 393.274, 382.170],
-  ["M9", 381.274, 432.170],
-  ["M9", 385.274, 432.170],
-  ["M9", 389.274, 432.170],
-  ["M9", 393.274, 432.170],
-  ["M9", 381.274, 482.170],
-  ["M9", 385.274, 482.170],
-  ["M9", 389.274, 482.170],
-  ["M9", 393.274, 482.170],
-  ["M9", 381.274, 532.170],
-  ["M9", 385.274, 532.170],
-  ["M9", 389.274, 532.170],
-  ["M9", 393.274, 532.170],
-  ["M9", 381.274, 582.170],
-  ["M9", 385.274, 582.170],
-  ["M9", 389.274, 582.170],
-  ["M9", 393.274, 582.170],
-  ["M9", 381.274, 632.170],
-  ["M9", 385.274, 632.170],
-  ["M9", 389.274, 632.170],
-  ["M9", 393.274, 632.170],
-  ["M9", 381.274, 682.170],
-  ["M9", 385.274, 682.170],
-  ["M9", 389.274, 682.170],
-  ["M9", 393.274, 682.170],
-  ["M9", 381.274, 732.170],
-  ["M9", 385.274, 732.170],
-  ["M9", 389.274, 732.170],
-  ["M9", 393.274, 732.170],
-  ["M9", 381.274, 782.170],
-  ["M9", 385.274, 782.170],
-  ["M9", 389.274, 782.170],
-  ["M9", 393.274, 782.170],
-  ["M9", 381.274, 832.170],
-  ["M9", 385.274, 832.170],
-  ["M9", 389.274, 832.170],
-  ["M9", 393.274, 832.170],
-  ["M9", 381.274, 882.170],
-  ["M9", 385.274, 882.170],
-  ["M9", 389.274, 882.170],
-  ["M9", 393.274, 882.170],
-  ["M9", 381.274, 932.170],
-  ["M9", 385.274, 932.170],
-  ["M9", 389.274, 932.170],
-  ["M9", 393.274, 932.170],
-  ["M9", 381.274, 982.170],
-  ["M9", 385.274, 982.170],
-  ["M9", 389.274, 982.170],
-  ["M9", 393.274, 982.170],
-  ["M9", 381.274, 1032.170],
-  ["M9", 385.274, 1032.170],
-  ["M9", 389.274, 1032.170],
-  ["M9", 393.274, 1032.170],
+  ["M9", 81.166, 32.170],
+  ["M9", 85.166, 32.170],
+  ["M9", 89.166, 32.170],
+  ["M9", 93.166, 32.170],
+  ["M9", 81.166, 82.170],
+  ["M9", 85.166, 82.170],
+  ["M9", 89.166, 82.170],
+  ["M9", 93.166, 82.170],
+  ["M9", 81.166, 132.170],
+  ["M9", 85.166, 132.170],
+  ["M9", 89.166, 132.170],
+  ["M9", 93.166, 132.170],
+  ["M9", 81.166, 182.170],
+  ["M9", 85.166, 182.170],
+  ["M9", 89.166, 182.170],
+  ["M9", 93.166, 182.170],
+  ["M9", 81.166, 232.170],
+  ["M9", 85.166, 232.170],
+  ["M9", 89.166, 232.170],
+  ["M9", 93.166, 232.170],
+  ["M9", 81.166, 282.170],
+  ["M9", 85.166, 282.170],
+  ["M9", 89.166, 282.170],
+  ["M9", 93.166, 282.170],
+  ["M9", 81.166, 332.170],
+  ["M9", 85.166, 332.170],
+  ["M9", 89.166, 332.170],
+  ["M9", 93.166, 332.170],
+  ["M9", 81.166, 382.170],
+  ["M9", 85.166, 382.170],
+  ["M9", 89.166, 382.170],
+  ["M9", 93.166, 382.170],
+  ["M9", 81.166, 432.170],
+  ["M9", 85.166, 432.170],
+  ["M9", 89.166, 432.170],
+  ["M9", 93.166, 432.170],
+  ["M9", 81.166, 482.170],
+  ["M9", 85.166, 482.170],
+  ["M9", 89.166, 482.170],
+  ["M9", 93.166, 482.170],
+  ["M9", 81.166, 532.170],
+  ["M9", 85.166, 532.170],
+  ["M9", 89.166, 532.170],
+  ["M9", 93.166, 532.170],
+  ["M9", 81.166, 582.170],
+  ["M9", 85.166, 582.170],
+  ["M9", 89.166, 582.170],
+  ["M9", 93.166, 582.170],
+  ["M9", 81.166, 632.170],
+  ["M9", 85.166, 632.170],
+  ["M9", 89.166, 632.170],
+  ["M9", 93.166, 632.170],
+  ["M9", 81.166, 682.170],
+  ["M9", 85.166, 682.170],
+  ["M9", 89.166, 682.170],
+  ["M9", 93.166, 682.170],
+  ["M9", 81.166, 732.170],
+  ["M9", 85.166, 732.170],
+  ["M9", 89.166, 732.170],
+  ["M9", 93.166, 732.170],
+  ["M9", 81.166, 782.170],
+  ["M9", 85.166, 782.170],
+  ["M9", 89.166, 782.170],
+  ["M9", 93.166, 782.170],
+  ["M9", 81.166, 832.170],
+  ["M9", 85.166, 832.170],
+  ["M9", 89.166, 832.170],
+  ["M9", 93.166, 832.170],
+  ["M9", 81.166, 882.170],
+  ["M9", 85.166, 882.170],
+  ["M9", 89.166, 882.170],
+  ["M9", 93.166, 882.170],
+  ["M9", 81.166, 932.170],
+  ["M9", 85.166, 932.170],
+  ["M9", 89.166, 932.170],
+  ["M9", 93.166, 932.170],
+  ["M9", 81.166, 982.170],
+  ["M9", 85.166, 982.170],
+  ["M9", 89.166, 982.170],
+  ["M9", 93.166, 982.170],
+  ["M9", 81.166, 1032.170],
+  ["M9", 85.166, 1032.170],
+  ["M9", 89.166, 1032.170],
+  ["M9", 93.166, 1032.170],
+  ["M9", 181.166, 32.170],
+  ["M9", 185.166, 32.170],
+  ["M9", 189.166, 32.170],
+  ["M9", 193.166, 32.170],
+  ["M9", 181.166, 82.170],
+  ["M9", 185.166, 82.170],
+  ["M9", 189.166, 82.170],
+  ["M9", 193.166, 82.170],
+  ["M9", 181.166, 132.170],
+  ["M9", 185.166, 132.170],
+  ["M9", 189.166, 132.170],
+  ["M9", 193.166, 132.170],
+  ["M9", 181.166, 182.170],
+  ["M9", 185.166, 182.170],
+  ["M9", 189.166, 182.170],
+  ["M9", 193.166, 182.170],
+  ["M9", 181.166, 232.170],
+  ["M9", 185.166, 232.170],
+  ["M9", 189.166, 232.170],
+  ["M9", 193.166, 232.170],
+  ["M9", 181.166, 282.170],
+  ["M9", 185.166, 282.170],
+  ["M9", 189.166, 282.170],
+  ["M9", 193.166, 282.170],
+  ["M9", 181.166, 332.170],
+  ["M9", 185.166, 332.170],
+  ["M9", 189.166, 332.170],
+  ["M9", 193.166, 332.170],
+  ["M9", 181.166, 382.170],
+  ["M9", 185.166, 382.170],
+  ["M9", 189.166, 382.170],
+  ["M9", 193.166, 382.170],
+  ["M9", 181.166, 432.170],
+  ["M9", 185.166, 432.170],
+  ["M9", 189.166, 432.170],
+  ["M9", 193.166, 432.170],
+  ["M9", 181.166, 482.170],
+  ["M9", 185.166, 482.170],
+  ["M9", 189.166, 482.170],
+  ["M9", 193.166, 482.170],
+  ["M9", 181.166, 532.170],
+  ["M9", 185.166, 532.170],
+  ["M9", 189.166, 532.170],
+  ["M9", 193.166, 532.170],
+  ["M9", 181.166, 582.170],
+  ["M9", 185.166, 582.170],
+  ["M9", 189.166, 582.170],
+  ["M9", 193.166, 582.170],
+  ["M9", 181.166, 632.170],
+  ["M9", 185.166, 632.170],
+  ["M9", 189.166, 632.170],
+  ["M9", 193.166, 632.170],
+  ["M9", 181.166, 682.170],
+  ["M9", 185.166, 682.170],
+  ["M9", 189.166, 682.170],
+  ["M9", 193.166, 682.170],
+  ["M9", 181.166, 732.170],
+  ["M9", 185.166, 732.170],
+  ["M9", 189.166, 732.170],
+  ["M9", 193.166, 732.170],
+  ["M9", 181.166, 782.170],
+  ["M9", 185.166, 782.170],
+  ["M9", 189.166, 782.170],
+  ["M9", 193.166, 782.170],
+  ["M9", 181.166, 832.170],
+  ["M9", 185.166, 832.170],
+  ["M9", 189.166, 832.170],
+  ["M9", 193.166, 832.170],
+  ["M9", 181.166, 882.170],
+  ["M9", 185.166, 882.170],
+  ["M9", 189.166, 882.170],
+  ["M9", 193.166, 882.170],
+  ["M9", 181.166, 932.170],
+  ["M9", 185.166, 932.170],
+  ["M9", 189.166, 932.170],
+  ["M9", 193.166, 932.170],
+  ["M9", 181.166, 982.170],
+  ["M9", 185.166, 982.170],
+  ["M9", 189.166, 982.170],
+  ["M9", 193.166, 982.170],
+  ["M9", 181.166, 1032.170],
+  ["M9", 185.166, 1032.170],
+  ["M9", 189.166, 1032.170],
+  ["M9", 193.166, 1032.170],
+  ["M9", 281.166, 32.170],
+  ["M9", 285.166, 32.170],
+  ["M9", 289.166, 32.170],
+  ["M9", 293.166, 32.170],
+  ["M9", 281.166, 82.170],
+  ["M9", 285.166, 82.170],
+  ["M9", 289.166, 82.170],
+  ["M9", 293.166, 82.170],
+  ["M9", 281.166, 132.170],
+  ["M9", 285.166, 132.170],
+  ["M9", 289.166, 132.170],
+  ["M9", 293.166, 132.170],
+  ["M9", 281.166, 182.170],
+  ["M9", 285.166, 182.170],
+  ["M9", 289.166, 182.170],
+  ["M9", 293.166, 182.170],
+  ["M9", 281.166, 232.170],
+  ["M9", 285.166, 232.170],
+  ["M9", 289.166, 232.170],
+  ["M9", 293.166, 232.170],
+  ["M9", 281.166, 282.170],
+  ["M9", 285.166, 282.170],
+  ["M9", 289.166, 282.170],
+  ["M9", 293.166, 282.170],
+  ["M9", 281.166, 332.170],
+  ["M9", 285.166, 332.170],
+  ["M9", 289.166, 332.170],
+  ["M9", 293.166, 332.170],
+  ["M9", 281.166, 382.170],
+  ["M9", 285.166, 382.170],
+  ["M9", 289.166, 382.170],
+  ["M9", 293.166, 382.170],
+  ["M9", 281.166, 432.170],
+  ["M9", 285.166, 432.170],
+  ["M9", 289.166, 432.170],
+  ["M9", 293.166, 432.170],
+  ["M9", 281.166, 482.170],
+  ["M9", 285.166, 482.170],
+  ["M9", 289.166, 482.170],
+  ["M9", 293.166, 482.170],
+  ["M9", 281.166, 532.170],
+  ["M9", 285.166, 532.170],
+  ["M9", 289.166, 532.170],
+  ["M9", 293.166, 532.170],
+  ["M9", 281.166, 582.170],
+  ["M9", 285.166, 582.170],
+  ["M9", 289.166, 582.170],
+  ["M9", 293.166, 582.170],
+  ["M9", 281.166, 632.170],
+  ["M9", 285.166, 632.170],
+  ["M9", 289.166, 632.170],
+  ["M9", 293.166, 632.170],
+  ["M9", 281.166, 682.170],
+  ["M9", 285.166, 682.170],
+  ["M9", 289.166, 682.170],
+  ["M9", 293.166, 682.170],
+  ["M9", 281.166, 732.170],
+  ["M9", 285.166, 732.170],
+  ["M9", 289.166, 732.170],
+  ["M9", 293.166, 732.170],
+  ["M9", 281.166, 782.170],
+  ["M9", 285.166, 782.170],
+  ["M9", 289.166, 782.170],
+  ["M9", 293.166, 782.170],
+  ["M9", 281.166, 832.170],
+  ["M9", 285.166, 832.170],
+  ["M9", 289.166, 832.170],
+  ["M9", 293.166, 832.170],
+  ["M9", 281.166, 882.170],
+  ["M9", 285.166, 882.170],
+  ["M9", 289.166, 882.170],
+  ["M9", 293.166, 882.170],
+  ["M9", 281.166, 932.170],
+  ["M9", 285.166, 932.170],
+  ["M9", 289.166, 932.170],
+  ["M9", 293.166, 932.170],
+  ["M9", 281.166, 982.170],
+  ["M9", 285.166, 982.170],
+  ["M9", 289.166, 982.170],
+  ["M9", 293.166, 982.170],
+  ["M9", 281.166, 1032.170],
+  ["M9", 285.166, 1032.170],
+  ["M9", 289.166, 1032.170],
+  ["M9", 293.166, 1032.170],
+  ["M9", 381.166, 32.170],
+  ["M9", 385.166, 32.170],
+  ["M9", 389.166, 32.170],
+  ["M9", 393.166, 32.170],
+  ["M9", 381.166, 82.170],
+  ["M9", 385.166, 82.170],
+  ["M9", 389.166, 82.170],
+  ["M9", 393.166, 82.170],
+  ["M9", 381.166, 132.170],
+  ["M9", 385.166, 132.170],
+  ["M9", 389.166, 132.170],
+  ["M9", 393.166, 132.170],
+  ["M9", 381.166, 182.170],
+  ["M9", 385.166, 182.170],
+  ["M9", 389.166, 182.170],
+  ["M9", 393.166, 182.170],
+  ["M9", 381.166, 232.170],
+  ["M9", 385.166, 232.170],
+  ["M9", 389.166, 232.170],
+  ["M9", 393.166, 232.170],
+  ["M9", 381.166, 282.170],
+  ["M9", 385.166, 282.170],
+  ["M9", 389.166, 282.170],
+  ["M9", 393.166, 282.170],
+  ["M9", 381.166, 332.170],
+  ["M9", 385.166, 332.170],
+  ["M9", 389.166, 332.170],
+  ["M9", 393.166, 332.170],
+  ["M9", 381.166, 382.170],
+  ["M9", 385.166, 382.170],
+  ["M9", 389.166, 382.170],
+  ["M9", 393.166, 382.170],
+  ["M9", 381.166, 432.170],
+  ["M9", 385.166, 432.170],
+  ["M9", 389.166, 432.170],
+  ["M9", 393.166, 432.170],
+  ["M9", 381.166, 482.170],
+  ["M9", 385.166, 482.170],
+  ["M9", 389.166, 482.170],
+  ["M9", 393.166, 482.170],
+  ["M9", 381.166, 532.170],
+  ["M9", 385.166, 532.170],
+  ["M9", 389.166, 532.170],
+  ["M9", 393.166, 532.170],
+  ["M9", 381.166, 582.170],
+  ["M9", 385.166, 582.170],
+  ["M9", 389.166, 582.170],
+  ["M9", 393.166, 582.170],
+  ["M9", 381.166, 632.170],
+  ["M9", 385.166, 632.170],
+  ["M9", 389.166, 632.170],
+  ["M9", 393.166, 632.170],
+  ["M9", 381.166, 682.170],
+  ["M9", 385.166, 682.170],
+  ["M9", 389.166, 682.170],
+  ["M9", 393.166, 682.170],
+  ["M9", 381.166, 732.170],
+  ["M9", 385.166, 732.170],
+  ["M9", 389.166, 732.170],
+  ["M9", 393.166, 732.170],
+  ["M9", 381.166, 782.170],
+  ["M9", 385.166, 782.170],
+  ["M9", 389.166, 782.170],
+  ["M9", 393.166, 782.170],
+  ["M9", 381.166, 832.170],
+  ["M9", 385.166, 832.170],
+  ["M9", 389.166, 832.170],
+  ["M9", 393.166, 832.170],
+  ["M9", 381.166, 882.170],
+  ["M9", 385.166, 882.170],
+  ["M9", 389.166, 882.170],
+  ["M9", 393.166, 882.170],
+  ["M9", 381.166, 932.170],
+  ["M9", 385.166, 932.170],
+  ["M9", 389.166, 932.170],
+  ["M9", 393.166, 932.170],
+  ["M9", 381.166, 982.170],
+  ["M9", 385.166, 982.170],
+  ["M9", 389.166, 982.170],
+  ["M9", 393.166, 982.170],
+  ["M9", 381.166, 1032.170],
+  ["M9", 385.166, 1032.170],
+  ["M9", 389.166, 1032.170],
+  ["M9", 393.166, 1032.170],
 ]
 # End of bump feed points
 
