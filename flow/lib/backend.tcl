@@ -199,3 +199,57 @@ proc raise_gate_clock {gate pins target} {
   }
   return $levels
 }
+
+# Gives the clock gates on a clock-tree buffer's net that lie further than reach microns from it
+# their own buffer, one for each group of gates within reach of each other, placed at the group's
+# centre. Registers stay where the tree put them. Returns the buffers added.
+proc split_far_clock_loads {reach cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || [lsearch -exact $::clock_buffers [[$driver getMaster] getName]] < 0} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] || [[$term getInst] findITerm GCLK] eq "NULL"} continue
+      lassign [[$term getInst] getLocation] x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$distance > $reach} {
+        lappend far [list $term [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+    }
+
+    # Groups of far loads
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] first first_x first_y
+      set group {}
+      set rest {}
+      foreach load $far {
+        lassign $load term x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach load $group {
+        lassign $load term x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+      }
+      set location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name clock_split \
+        -net_name clock_split
+      incr added
+    }
+  }
+  return $added
+}

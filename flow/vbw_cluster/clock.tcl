@@ -6,6 +6,12 @@ hook clock_tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
 report_cts -out_file $reports/$stage.cts.txt
 
+# Far loads
+# The tree builder clusters clock gates as sinks, and one leaf net reached five gates up to 140 um
+# from its buffer, whose far edges took 113 ps at TT in flat timing. Buffering every clock wire
+# over 60 um instead put buffers in the trunks and tripled the skew, so only far loads get their own.
+set split [split_far_clock_loads $clock_load_reach $clock_split_buffer]
+
 # Arrivals on the built tree
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
@@ -24,6 +30,7 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+
   error "clock: no max_clock_tree_path in $view"
 }
 puts $report [format "slice insertion delay %.1f ps (slow view)" $slice_insertion]
+puts $report "far clock loads: $split buffers added"
 
 # Spine registers near each slice
 # A slice's neighbours are the spine's registers within its rows, whose mean the slice's registers should meet.

@@ -6,6 +6,12 @@ hook clock_tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
 report_cts -out_file $reports/$stage.cts.txt
 
+# Far loads
+# The tree builder clusters clock gates as sinks, and one leaf net reached five gates up to 140 um
+# from its buffer, whose far edges took 113 ps at TT in flat timing. Buffering every clock wire
+# over 60 um instead put buffers in the trunks and tripled the skew, so only far loads get their own.
+set split [split_far_clock_loads $clock_load_reach $clock_split_buffer]
+
 # Arrivals on the built tree
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
@@ -15,6 +21,7 @@ set mean [mean_arrival $register_pins]
 set db_block [ord::get_db_block]
 set report [open $reports/$stage.txt a]
 puts $report [format "register clock pins %d, mean arrival %.1f ps" [llength $register_pins] $mean]
+puts $report "far clock loads: $split buffers added"
 
 # SRAM clocks
 # Every macro is clocked through its own clock gate, which the tree balances against the
