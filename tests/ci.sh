@@ -36,8 +36,8 @@ function_checks() {
 
 # Flow checks
 # Both levels at full size through detailed routing, the early sign-off on each placed design, the
-# floorplan and scan targets, the scan shift through every chain, and the equivalence proof of the
-# last netlist.
+# floorplan and scan targets, the scan shift through every chain, the flat timing script's bad-input
+# run, and the equivalence proof of the last netlist.
 flow_checks() {
   check slice-flow make slice
   check slice-gate make slice-gate
@@ -53,6 +53,7 @@ flow_checks() {
   check scan-slice make scan-slice
   check scan-cluster make scan-cluster
   check scan-test make scan-test
+  check flat-timing-test make flat-timing-test
   check equiv make equiv
   check equiv-test make equiv-test
 }
