@@ -39,3 +39,7 @@ slice-f6,2026-12-22,2c4ff917d8a5,16,final,3.5,0.0,6.0,0,0,13035,84141,2026-12-22
 cluster-p3,2026-12-22,2c4ff917d8a5,16,placed,55.4,0.0,6.6,0,,13868,80531,2026-12-22-cluster-floorplan.rst,on the routed slice's views with M5 tracks at 9 nm; before repair -37.1 ps; floorplan check 7 of 7; early sign-off PARTIAL with 5 groups passed
 slice-p11,2026-12-22,8d6e969e95f1,16,placed,32.9,0.0,-13.9,0,,11232,63634,2026-12-22-slice-placement.rst,committed scripts as CI rebuilds them (two CI runs gave the same figures); before repair -32.0 ps; SLVT 11.0%; outline 159.138 x 254.880 um at 62.9%
 cluster-f1,2026-12-22,8b0e8fe,16,routed,-66.6,-226.3,-2.0,0,0,18373,128875,2026-12-22-cluster-route.rst,first routed cluster: clock tree balanced to the slices' insertion delay; input-port paths miss setup at SS
+slice-f7,2026-12-22,57a9df1,16,final,0.9,0.0,4.6,0,0,12877,81074,2026-12-22-cluster-ports.rst,export first stage ungated and 40 ps extra hold on exp_in (commit d52637e); port registers -14.0 to +18.4 ps at SS; preview sign-off run FAIL only on a pending row with nothing under it (clocks) and the record
+cluster-f2,2026-12-22,57a9df1,16,final,-38.6,-3642.7,3.9,0,0,18863,134073,2026-12-22-cluster-ports.rst,R pin registers ungated (commit d52637e); misses exp_in_data at the column tops and axi_bvalid; flat timing SS setup -43.2 ps, hold met at every corner, clock slew 113.5 ps at TT
+slice-f8,2026-12-22,57a9df1,16,final,0.8,0.0,7.6,0,0,13113,84168,2026-12-22-cluster-ports.rst,far clock gates buffered (4 buffers) (commit 4e69a2e)
+cluster-f3,2026-12-22,57a9df1,16,final,-47.1,-25435.0,2.5,0,0,18426,128054,2026-12-22-cluster-ports.rst,same scripts as the slice-f8 build (commit 4e69a2e); flat timing SS setup -28.9 ps (670 endpoints), hold -6.7 ps at FF (3 spine input ports), clock slew 48.5 ps at TT
