@@ -55,17 +55,20 @@ from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain in the spine before any register uses it"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both reset pins high while the chains shift"
-
 # AHB handshake
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_spine.u_ahb.request$*"]
-reason = "four-phase request from the fabric side, synchronized on core_clk"
+gated_by = ["u_spine.u_reset.spine_rst_n*"]
+reason = "four-phase request from the fabric side, synchronized on core_clk; the core side's own reset clears the synchronizer"
+
+# Scan inputs in mode func
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "the scan inputs carry data only in mode shift; in mode func the tester holds them, the SDC cuts them, and the slices' chains do not load while scan_en is 0"
 
 [[crossing]]
 scheme = "synchroniser"
