@@ -20,9 +20,10 @@ equiv-slice-inputs: slice-final
 equiv-slice: equiv-slice-inputs
 	$(PINNED) tools/equiv/run.sh $(EQUIV)/vbw_slice
 
-# Cluster: the placed spine with the slices as black boxes, compared at their pins
-equiv-cluster-inputs: slice-views cluster-placed
-	$(call equiv_settings,vbw_cluster) EQUIV_DATABASE=$(CLUSTER)/6_placed.odb \
+# Cluster: the routed spine, the last netlist of its flow, with the slices as black boxes compared at
+# their pins
+equiv-cluster-inputs: slice-views cluster-final
+	$(call equiv_settings,vbw_cluster) EQUIV_DATABASE=$(CLUSTER)/9_final.odb \
 	EQUIV_STAGES=$(CLUSTER)/1_synth_stages EQUIV_RTL="$(CLUSTER_RTL)" EQUIV_PARAMETERS="" \
 	EQUIV_BLACKBOXES="vbw_slice" EQUIV_CLOCKS="core_clk fabric_clk" $(PINNED) tools/equiv/prepare.sh
 
