@@ -105,8 +105,25 @@ module vbw_allocator (
   assign owner_index = owner[owner_entry];
 
   // checks
+  // They start once the block has been held in reset for 8 cycles, since its registers and the
+  // reset's own pipeline hold any value before that.
+`ifndef SYNTHESIS
+  logic [3:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checking) begin
       assert (!(take && !free_map[pick_entry]))
         else $error("entry taken while none is free");
       assert (!(give_back && free_map[give_back_entry]))
@@ -115,5 +132,6 @@ module vbw_allocator (
         else $error("take and give back in one cycle");
     end
   end
+`endif
 
 endmodule

@@ -465,8 +465,25 @@ module vbw_miss_unit
   end
 
   // checks
+  // They start once the block has been held in reset for 8 cycles, since its registers and the
+  // reset's own pipeline hold any value before that.
+`ifndef SYNTHESIS
+  logic [3:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checking) begin
       assert (!(miss_start && state != IDLE))
         else $error("miss while the miss unit is busy");
       assert (!(send_go && !sender_idle))
@@ -477,5 +494,6 @@ module vbw_miss_unit
         else $error("memory response without a read");
     end
   end
+`endif
 
 endmodule

@@ -144,8 +144,25 @@ module vbw_quad_in
   end
 
   // checks
+  // They start once the block has been held in reset for 8 cycles, since its registers and the
+  // reset's own pipeline hold any value before that.
+`ifndef SYNTHESIS
+  logic [3:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checking) begin
       assert (!(fifo_write && write_ptr[3:0] == read_ptr[3:0] && write_ptr[4] != read_ptr[4]))
         else $error("quad FIFO overflow");
       assert (3'(tail - head) <= 3'd4)
@@ -154,5 +171,6 @@ module vbw_quad_in
         else $error("retire during rewind");
     end
   end
+`endif
 
 endmodule

@@ -196,13 +196,31 @@ module vbw_refine_cache
   end
 
   // checks
+  // They start once the block has been held in reset for 8 cycles, since its registers and the
+  // reset's own pipeline hold any value before that.
+`ifndef SYNTHESIS
+  logic [3:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checking) begin
       assert ((row_read & row_write) == 0)
         else $error("row read and write on one macro in one cycle");
       assert (!(|direct_enable && (issue_valid || busy)))
         else $error("direct row access while a row operation is in flight");
     end
   end
+`endif
 
 endmodule

@@ -657,8 +657,25 @@ module vbw_slice
   );
 
   // checks
+  // They start once the block has been held in reset for 8 cycles, since its registers and the
+  // reset's own pipeline hold any value before that.
+`ifndef SYNTHESIS
+  logic [3:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge core_clk) begin
     if (!rst) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst && checking) begin
       assert (!(q5_issue && !even_cycle))
         else $error("row operation in an odd cycle");
       assert (!(flush && hold))
@@ -667,5 +684,6 @@ module vbw_slice
         else $error("quad entered Q1 while the miss unit is busy");
     end
   end
+`endif
 
 endmodule

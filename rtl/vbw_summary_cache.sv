@@ -203,8 +203,25 @@ module vbw_summary_cache
   assign read_record = hit_q ? hit_record_q : record_t'(bank_rdata[bank_q]);
 
   // checks
+  // They start once the block has been held in reset for 8 cycles, since its registers and the
+  // reset's own pipeline hold any value before that.
+`ifndef SYNTHESIS
+  logic [3:0] reset_cycles = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checking) begin
       assert (!(insert_valid && insert_slot == 0))
         else $error("write buffer insert without a free entry");
       assert (avail <= 4'd8)
@@ -213,5 +230,6 @@ module vbw_summary_cache
         else $error("lookup during a direct bank access");
     end
   end
+`endif
 
 endmodule
