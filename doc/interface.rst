@@ -62,6 +62,10 @@ Clocks, resets and scan
      - see meaning
      - chain outputs, numbered as ``scan_in``
 
+Both resets are synchronized inside the cluster and then act synchronously, so a reset pin must be
+held low for at least four cycles of its own clock. Two of them pass the synchronizer, one resets
+the registers, and one is margin. A shorter pulse at power-up leaves the registers as they came up.
+
 Quad ports
 ----------
 

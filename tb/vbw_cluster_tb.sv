@@ -1101,7 +1101,7 @@ module vbw_cluster_tb;
   endfunction
 
   task automatic startup();
-    #5.3;
+    #9.3;
     fabric_rst_n = 1'b1;
     #7.1;
     core_rst_n = 1'b1;
@@ -1604,7 +1604,7 @@ module vbw_cluster_tb;
       for (int i = 0; i < 500; i++)
         push(random_pool_key(10), random_aim());
       wait_core_cycles(rng.range(100, 400));
-      core_reset(rng.range(2, 8), $sformatf("reset %0d", round));
+      core_reset(rng.range(4, 8), $sformatf("reset %0d", round));
       wait_sent();
       if (first_accept_after_reset >= 0 && first_accept_after_reset - core_release_edge > CLEAR_CYCLES + 60)
         fail($sformatf("first quad taken %0d cycles after reset", first_accept_after_reset - core_release_edge));
