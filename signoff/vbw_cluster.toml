@@ -42,6 +42,18 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
 reason = "the slave takes every transfer as a single word access, so burst type, protection and lock change nothing"
 
+# HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), and every transfer is taken alike
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave accepts a transfer on HTRANS[1] alone: IDLE and BUSY are no transfer, and NONSEQ and SEQ are each taken as a single word access"
+
+# AXI4 bursts are always INCR of 32-byte beats
+[[allow]]
+what = "constant_output"
+names = ["axi_arburst", "axi_arsize", "axi_awburst", "axi_awsize"]
+reason = "every burst is INCR with 256-bit beats, so AxBURST and AxSIZE are tied"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
