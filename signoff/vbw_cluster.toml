@@ -1,5 +1,7 @@
 include = "signoff/vbw_cluster.limits.toml"
 design = "designs/vbw_cluster.json"
+# The mode-shift timing audit alone runs for over 40 minutes at this size
+patience = 3
 
 [vars]
 final = "9_final"
