@@ -82,8 +82,10 @@ $(SLICE)/1_synth.v: $(call stamp,$(SLICE_RTL) $(SLICE_SDC) $(TOOL_FILES) $(SLICE
 	cat $(SLICE)/reports/1_synth.txt
 
 # Layout stages: each reads the one before it and writes a database and a DEF.
-$(SLICE)/2_floorplan.odb: $(call stamp,$(SLICE)/1_synth.v flow/lib/floorplan.tcl $(SLICE_FLOW)/floorplan.tcl $(SLICE_COMMON))
-$(SLICE)/3_grid.odb: $(call stamp,$(SLICE)/2_floorplan.odb flow/lib/grid.tcl $(SLICE_FLOW)/grid.tcl $(SLICE_COMMON))
+$(SLICE)/2_floorplan.odb: $(call stamp,$(SLICE)/1_synth.v flow/lib/floorplan.tcl $(SLICE_FLOW)/floorplan.tcl \
+	$(SLICE_FLOW)/corridor.tcl $(SLICE_COMMON))
+$(SLICE)/3_grid.odb: $(call stamp,$(SLICE)/2_floorplan.odb flow/lib/grid.tcl $(SLICE_FLOW)/grid.tcl \
+	$(SLICE_FLOW)/corridor.tcl $(SLICE_COMMON))
 $(SLICE)/4_scan.odb: $(call stamp,$(SLICE)/3_grid.odb flow/lib/scan.tcl flow/lib/scan_chains.tcl $(SLICE_COMMON))
 $(SLICE)/5_global.odb: $(call stamp,$(SLICE)/4_scan.odb flow/lib/global.tcl flow/lib/scan_chains.tcl \
 	$(SLICE_FLOW)/regions.tcl $(SLICE_COMMON))

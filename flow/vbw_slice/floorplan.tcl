@@ -53,50 +53,6 @@ puts $report [format "outline %.3f x %.3f um, core %.0f um2" $width $height [exp
 puts $report [format "synthesized cells %.0f um2, %d macros %.0f um2, utilization %.1f%%" \
   $cell_area [llength $macros] $macro_area [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 
-# Export corridor
-# Both export buses run north to south between the macro banks on M3 and M5. Three of every
-# four tracks carry a bit, which leaves the fourth for the router. The corridor keeps evenly
-# spaced M5 supply pairs, and no pin stands under them.
-set export_bits [llength [get_ports exp_in_*]]
-set track_share 0.75
-set strap_keepout 0.5
-proc track_slots {layer_name x_low x_high} {
-  set grid [$::db_block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-  set slots {}
-  set count 0
-  foreach x [$grid getGridX] {
-    set x [microns $x]
-    if {$x < $x_low || $x > $x_high} continue
-    if {[incr count] % 4 == 0} continue
-    lappend slots [list $x $layer_name]
-  }
-  return $slots
-}
-proc corridor_slots {x_low x_high} {
-  set width [expr {$x_high - $x_low + 1.0}]
-  set slots {}
-  foreach slot [concat [track_slots M3 $x_low $x_high] [track_slots M5 $x_low $x_high]] {
-    set free 1
-    for {set pair 0} {$pair < $::corridor_pairs} {incr pair} {
-      set centre [expr {$x_low - 0.5 + ($pair + 0.5) * $width / $::corridor_pairs}]
-      if {abs([lindex $slot 0] - $centre) <= $::strap_keepout} {
-        set free 0
-      }
-    }
-    if {$free} {
-      lappend slots $slot
-    }
-  }
-  lsort -real -index 0 $slots
-}
-set pitch_m3 [microns [[[ord::get_db_tech] findLayer M3] getPitch]]
-set pitch_m5 [microns [[[ord::get_db_tech] findLayer M5] getPitch]]
-set corridor [expr {$export_bits / ($track_share * (1 / $pitch_m3 + 1 / $pitch_m5))}]
-set corridor [expr {ceil($corridor / $site_width) * $site_width}]
-while {[llength [corridor_slots 0.5 [expr {$corridor - 0.5}]]] < $export_bits} {
-  set corridor [expr {$corridor + $site_width}]
-}
-
 # Macro row budget
 # From west to east: refinement macros as pairs facing across pin channels, the corridor,
 # summary macros facing across one channel, then the port logic.
@@ -104,6 +60,44 @@ set channel 6.0
 set halo_x 1.0
 set halo_y 1.08
 set row_macros 6
+set corridor_west [expr {$margin + 4 * $macro_width + 2 * $channel}]
+
+# Export corridor
+# Both export buses run north to south between the macro banks on M3 and M5, beside the supply
+# columns of corridor.tcl. Counted from a column, every fourth M3 track and every third M5 track
+# carry no pin: the columns are among them, and the rest are left to the router.
+source flow/vbw_slice/corridor.tcl
+set export_bits [llength [get_ports exp_in_*]]
+set free_track {M3 4 M5 3}
+proc corridor_slots {x_low x_high} {
+  set columns [corridor_columns $x_low $x_high]
+  set slots {}
+  foreach layer_name {M3 M5} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set pitch [microns [$layer getPitch]]
+    foreach x [[$::db_block findTrackGrid $layer] getGridX] {
+      set x [microns $x]
+      if {$x < $x_low || $x > $x_high} continue
+      if {round(($x - [lindex $columns 0]) / $pitch) % [dict get $::free_track $layer_name] == 0} continue
+      lappend slots [list $x $layer_name]
+    }
+  }
+  lsort -real -index 0 $slots
+}
+set tracks_per_micron 0.0
+foreach {layer_name free} $free_track {
+  set pitch [microns [[[ord::get_db_tech] findLayer $layer_name] getPitch]]
+  set tracks_per_micron [expr {$tracks_per_micron + (1.0 - 1.0 / $free) / $pitch}]
+}
+set corridor [expr {$export_bits / $tracks_per_micron + 2 * $corridor_margin}]
+set corridor [expr {ceil($corridor / $site_width) * $site_width}]
+proc corridor_pins {corridor} {
+  set low [expr {$::corridor_west + $::corridor_margin}]
+  llength [corridor_slots $low [expr {$::corridor_west + $corridor - $::corridor_margin}]]
+}
+while {[corridor_pins $corridor] < $export_bits} {
+  set corridor [expr {$corridor + $site_width}]
+}
 set port_logic [expr {$width - $row_macros * $macro_width - 3 * $channel - $corridor}]
 puts $report [format "macro row %.2f um: macros %.2f, channels 3 x %.2f, corridor %.2f, port logic %.2f" \
   $width [expr {$row_macros * $macro_width}] $channel $corridor $port_logic]
@@ -132,7 +126,6 @@ set column_x [list $margin \
   [expr {$margin + $macro_width + $channel}] \
   [expr {$margin + 2 * $macro_width + $channel}] \
   [expr {$margin + 3 * $macro_width + 2 * $channel}]]
-set corridor_west [expr {$margin + 4 * $macro_width + 2 * $channel}]
 set corridor_east [expr {$corridor_west + $corridor}]
 lappend column_x $corridor_east [expr {$corridor_east + $macro_width + $channel}]
 set north_y [expr {floor(($margin + $height - $macro_height) / 0.048) * 0.048}]
@@ -159,7 +152,7 @@ create_blockage -region "$corridor_west $margin $corridor_east [expr {$margin + 
 
 # Export pins
 # Bit k of exp_in on the north edge and of exp_out on the south edge share one x and layer.
-set slots [corridor_slots [expr {$corridor_west + 0.5}] [expr {$corridor_east - 0.5}]]
+set slots [corridor_slots [expr {$corridor_west + $corridor_margin}] [expr {$corridor_east - $corridor_margin}]]
 foreach direction {in out} y [list $die_height 0] {
   set names [concat exp_${direction}_valid [port_names exp_${direction}_data*]]
   foreach name $names slot [lrange $slots 0 [expr {$export_bits - 1}]] {

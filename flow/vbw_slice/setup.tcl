@@ -10,8 +10,10 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set signal_layers M2-M6
 set clock_layers M4-M6
 
-# Supply straps in the export corridor
-set corridor_pairs 1
+# Export corridor
+# Pins and supply columns keep corridor_margin from the macros.
+set corridor_margin 0.5
+set corridor_column_pitch 0.288
 
 # Scan
 # Plain flops map to the scan flop of the same size and threshold.
