@@ -12,16 +12,46 @@ report_cts -out_file $reports/$stage.cts.txt
 # over 60 um instead put buffers in the trunks and tripled the skew, so only far loads get their own.
 set split [split_far_clock_loads $clock_load_reach $clock_split_buffer]
 
+# Export stage buffers
+# The tree's buffers join no placement group, so legalization lined up the buffers of each export
+# stage in the rows at its region's edge, up to 58 um from their registers, and those rows drew the
+# slice's highest supply current. A clock buffer whose every load is in one export region joins it,
+# from the leaves up.
+set db_block [ord::get_db_block]
+set joined 0
+set moved 1
+while {$moved} {
+  set moved 0
+  foreach net [$db_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffer [net_driver $net]
+    if {$buffer eq "" || [$buffer getGroup] ne "NULL"} continue
+    if {[lsearch -exact $clock_buffers [[$buffer getMaster] getName]] < 0} continue
+    set groups {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set group [[$term getInst] getGroup]
+      lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && [string match export_* [lindex $groups 0]]} {
+      [$db_block findGroup [lindex $groups 0]] addInst $buffer
+      incr moved
+      incr joined
+    }
+  }
+}
+
 # Arrivals on the built tree
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 set register_pins [lmap pin [clock_pins] { expr {[string match */clk [get_full_name $pin]] ? [continue] : $pin} }]
 set mean [mean_arrival $register_pins]
-set db_block [ord::get_db_block]
 set report [open $reports/$stage.txt a]
 puts $report [format "register clock pins %d, mean arrival %.1f ps" [llength $register_pins] $mean]
 puts $report "far clock loads: $split buffers added"
+puts $report "export stage clock buffers: $joined joined their regions"
 
 # SRAM clocks
 # Every macro is clocked through its own clock gate, which the tree balances against the
