@@ -78,9 +78,9 @@ foreach channel $channels {
 }
 
 # Rails and straps
-# M5 pairs cross the macros and meet their M4 rails. The export bus keeps three tracks in four of
-# M3 and M5 in the corridor, so single M5 columns there feed the rails, VSS and VDD in turn. M6
-# straps are the block's supply pins.
+# M5 pairs cross the macros and meet their M4 rails. In the corridor the export bus keeps most of
+# M3 and M5, so narrow M5 columns there feed the rails, VSS and VDD in turn. M6 straps are the
+# block's supply pins.
 set pin_pitch 4.32
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -89,13 +89,21 @@ foreach x [lsort -real $pairs] {
   add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset [expr {$x - $core_west}] -number_of_straps 1
 }
+
+# Corridor columns
+# They are taken from just inside the pins' range, so that none can fall on a track that the
+# floorplan gave to a pin.
 set column_width 0.024
+set low [expr {$corridor_west + $corridor_margin + 0.001}]
+set high [expr {$corridor_east - $corridor_margin - 0.001}]
 set nets {VSS VDD}
-foreach x [corridor_columns [expr {$corridor_west + $corridor_margin + 0.001}] [expr {$corridor_east - $corridor_margin - 0.001}]] {
+foreach x [corridor_columns $low $high] {
   add_pdn_stripe -grid core -layer M5 -width $column_width -pitch $strap_pitch \
     -offset [expr {$x - $column_width / 2 - $core_west}] -number_of_straps 1 -nets [lindex $nets 0]
   set nets [lreverse $nets]
 }
+
+# Supply pins and vias
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pin_pitch -offset [expr {$pin_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
