@@ -785,15 +785,16 @@ shared out as follows.
 item                                     width
 =======================================  ==========
 three pin channels of 6 um               18 um
-export corridor                          14.1 um
-port logic and halos                     16.6 um
+export corridor                          15.8 um
+port logic and halos                     14.9 um
 =======================================  ==========
 
 The port logic keeps at least 8 um of that after the 1 um halos at the macro backs. The corridor
-carries 513 wires (512 data and valid) on M3 and M5. At three tracks in four, M3 at a
-0.036 um pitch and M5 at 0.048 um give 36.5 wires per um, so 513 wires need 14.1 um. On M5 alone
-the corridor would need 33 um, which the row cannot spare. The power straps are thinned there to a
-single M5 pair at the centre of the corridor, and cells may use the corridor at low density. The
+carries 513 wires (512 data and valid) on M3 and M5. Three M3 tracks in four (0.036 um pitch) and
+two M5 tracks in three (0.048 um pitch) give 34.7 wires per um, so 513 wires need 14.8 um, and the
+pins keep 0.5 um from each macro. On M5 alone the corridor would need 33 um, which the row cannot
+spare. The tracks without a pin carry the corridor's supply columns (see *Power grid and IR
+drop*) and the router's own wires, and cells may use the corridor at low density. The
 export wires cross the M4 and M6 wires between the port logic and the lanes at right angles. The
 budget is checked at the first placement, and the channel widths are then taken from its
 congestion map.
@@ -911,6 +912,16 @@ straps under the bump columns. Bumps are on a 50 um grid over the whole cluster,
 alternating between VDD and VSS, and each bump feeds four 1.6 um M9 straps of its net over its
 landing pad. On the die above that gives 8 columns of 19, so 152 bumps. The M9 landing pads and
 straps are sized from an early cluster IR run on the slice's current map.
+
+Elsewhere in the slice a VSS and VDD pair of 0.12 um M5 straps repeats every 2.16 um, and every
+strap meets each rail of its net with a via stack. Two parts of the slice need a grid of their own.
+In the export corridor the bus takes most of M3 and M5, and a pair with its via stacks blocks about
+1 um of bus tracks, so it cannot repeat at that pitch. The corridor has narrow M5 columns instead
+(0.024 um, one track), VSS and VDD in turn every 0.288 um, on M5 tracks that an M3 track lines up
+with. Each column meets every rail of its net with a single-cut stack that takes one track of each
+layer, so a corridor rail is fed every 0.576 um. The export pins keep off these tracks. The rows of
+a pin channel are only 4 um long between the macro halos, and pairs at the 2.16 um pitch can miss
+their ends, so each channel has a pair at both ends and one at the middle of its rows.
 
 Peak power is taken from the workload's own cycle-by-cycle activity in its worst window, not from
 an averaged toggle rate. In the peak phase every slice takes partly covered quads into refined
