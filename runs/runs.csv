@@ -43,3 +43,8 @@ slice-f7,2026-12-22,57a9df1,16,final,0.9,0.0,4.6,0,0,12877,81074,2026-12-22-clus
 cluster-f2,2026-12-22,57a9df1,16,final,-38.6,-3642.7,3.9,0,0,18863,134073,2026-12-22-cluster-ports.rst,R pin registers ungated (commit d52637e); misses exp_in_data at the column tops and axi_bvalid; flat timing SS setup -43.2 ps, hold met at every corner, clock slew 113.5 ps at TT
 slice-f8,2026-12-22,57a9df1,16,final,0.8,0.0,7.6,0,0,13113,84168,2026-12-22-cluster-ports.rst,far clock gates buffered (4 buffers) (commit 4e69a2e)
 cluster-f3,2026-12-22,57a9df1,16,final,-47.1,-25435.0,2.5,0,0,18426,128054,2026-12-22-cluster-ports.rst,same scripts as the slice-f8 build (commit 4e69a2e); flat timing SS setup -28.9 ps (670 endpoints), hold -6.7 ps at FF (3 spine input ports), clock slew 48.5 ps at TT
+slice-t4,2026-12-22,53bb7c1,16,global route,0.0,0.0,6.3,0,,13033,84923,2026-12-22-slice-ir.rst,M5 supply columns every 0.288 um in the export corridor and three pairs in each pin channel; corridor 15.82 um; port registers -36.6 to +28.4 ps at SS after the tree; IR estimate 2.33 mV on slice-f8's power
+slice-t5,2026-12-22,53bb7c1,16,global route,1.7,0.0,4.5,0,,13008,83503,2026-12-22-slice-ir.rst,scratch: slice-t4 with the corridor held at 16.09 um (not committed)
+slice-t6,2026-12-22,1725f7a,16,global route,0.4,0.0,4.0,0,,12901,81450,2026-12-22-slice-ir.rst,slice-t4 with the export stages' clock buffers placed inside their regions; port registers -18.2 to +23.9 ps at SS after the tree
+slice-t7,2026-12-22,1725f7a,16,detailed placement,,,,,,,,2026-12-22-slice-ir.rst,failed: M3 supply columns in the corridor; legalization placed none of the 1079 cells of the export regions (scratch change not committed)
+slice-f9,2026-12-22,1725f7a,16,final,3.2,0.0,4.1,0,0,13078,83818,2026-12-22-slice-ir.rst,slice-t6 routed; sign-off ir slack electrical drc: IR 0.297% VDD and 0.259% VSS (pass); setup +10.1 ps hold +3.6 ps; DRC pass; slew at 20 pins (SS); second run: routing grid placement LVS pass and port-register skew 36.2 ps (at most 35.45)
