@@ -22,11 +22,11 @@ Three things met in the export corridor's macro rows.
   both export stages and the hold buffers of ``exp_in`` stand there.
 * The export regions are fences, and the tree's buffers join no group, so legalization lined up
   each stage's clock buffers in the rows just outside its region. The second stage's branch
-  (``clkbuf_0__019731_``, a BUFx12f at 51.1 uW, and 11 leaves of 16.5 to 26.0 uW) stood at
-  y = 59.40 to 59.94 um above the south region, and the first stage's leaves
+  (``clkbuf_0__019731_``, a BUFx12f at 51.1 uW, and nine of its leaves at 16.5 to 23.0 uW) stood
+  at y = 59.40 to 59.94 um above the south region, and the first stage's leaves
   (``clkbuf_leaf_92`` to ``100_core_clk``, 19 to 26 uW) and two trunk buffers at y = 194.9 to
-  196.0 um below the north region. About 240 uW met one pair of rails at each end, up to 7 um
-  from their stack.
+  196.0 um below the north region. So 215 to 270 uW met two rows at each end, up to 7 um from
+  their rails' stack.
 
 Even without those buffers the corridor's rows read 3 to 10 mV. In the pin channels the worst
 point (4.64 mV on VDD at x = 58.0, y = 1.35 um) lies in the channel between the third and fourth
