@@ -15,8 +15,9 @@ set split [split_far_clock_loads $clock_load_reach $clock_split_buffer]
 # Export stage buffers
 # The tree's buffers join no placement group, so legalization lined up the buffers of each export
 # stage in the rows at its region's edge, up to 58 um from their registers, and those rows drew the
-# slice's highest supply current. A clock buffer whose every load is in one export region joins it,
-# from the leaves up.
+# slice's highest supply current. A clock buffer whose every load is in the second stage's region
+# joins it, from the leaves up. The first stage's buffers stay where the tree put them, since moved
+# they made that branch 26 ps late and broke the port registers' skew.
 set db_block [ord::get_db_block]
 set joined 0
 set moved 1
@@ -34,7 +35,7 @@ while {$moved} {
       lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
     }
     set groups [lsort -unique $groups]
-    if {[llength $groups] == 1 && [string match export_* [lindex $groups 0]]} {
+    if {[llength $groups] == 1 && [lindex $groups 0] eq "export_second"} {
       [$db_block findGroup [lindex $groups 0]] addInst $buffer
       incr moved
       incr joined
