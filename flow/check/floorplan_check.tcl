@@ -177,10 +177,14 @@ if {$level eq "vbw_slice"} {
 }
 
 # Keep-outs
-# No cell stands within 1 um of a slice macro, or within 2 um of a slice or outside the spine at the cluster.
-set keepout [expr {$level eq "vbw_slice" ? 1.0 : 2.0}]
+# No cell stands within 1 um of a macro. At the cluster a cell stands in the spine, 2 um clear of each column, or
+# in a port band beyond the ends of the columns.
+set keepout 1.0
+set spine_keepout 2.0
 set faults {}
 set macro_boxes [lmap inst $macros { box_of $inst }]
+set columns_south [tcl::mathfunc::min {*}[lmap box $macro_boxes { lindex $box 1 }] 1e9]
+set columns_north [tcl::mathfunc::max {*}[lmap box $macro_boxes { lindex $box 3 }] -1e9]
 foreach inst $cells {
   lassign [box_of $inst] west south east north
   foreach box $macro_boxes {
@@ -192,14 +196,15 @@ foreach inst $cells {
     }
   }
   if {$level eq "vbw_cluster" && [info exists spine_west] &&
-      ($west < $spine_west + $keepout || $east > $spine_east - $keepout)} {
+      ($west < $spine_west + $spine_keepout || $east > $spine_east - $spine_keepout) &&
+      $south < $columns_north + $keepout && $north > $columns_south - $keepout} {
     lappend faults [$inst getName]
   }
 }
 set faults [lsort -unique $faults]
 result keepouts [expr {[llength $faults] == 0 && [llength $macros] > 0}] \
   [expr {[llength $faults] ? "[llength $faults] cells inside a keep-out, such as [lindex $faults 0]" :
-    "no cell within $keepout um of [llength $macros] macros[expr {$level eq {vbw_cluster} ? { or outside the spine} : {}}]"}]
+    "no cell within $keepout um of [llength $macros] macros[expr {$level eq {vbw_cluster} ? { or beside the columns outside the spine} : {}}]"}]
 
 # Pin sides
 proc edge_of {port} {

@@ -19,7 +19,11 @@ set spine_width 100.0
 set margin_x 2.052
 set margin_y 5.13
 set core_width [expr {ceil((2 * $slice_width + $spine_width) / $site_width - 1e-6) * $site_width}]
-set core_height [expr {ceil((4 * $slice_height + 3 * $channel) / $row_height - 1e-6) * $row_height}]
+# The export ports meet the north slices' top edge and the south slices' bottom edge, so their buffers stand
+# in a band of rows at each end of the core.
+set port_band 8.1
+set band_gap 1.08
+set core_height [expr {ceil((4 * $slice_height + 3 * $channel + 2 * $port_band) / $row_height - 1e-6) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set spine_west [expr {$margin_x + $slice_width}]
@@ -50,7 +54,7 @@ if {[lsort -integer [dict keys $slices]] ne {0 1 2 3 4 5 6 7}} {
   error "floorplan: expected slices 0 to 7, found [lsort -integer [dict keys $slices]]"
 }
 for {set row 0} {$row < 4} {incr row} {
-  set y [expr {$die_height - $margin_y - ($row + 1) * $slice_height - $row * $channel}]
+  set y [expr {$die_height - $margin_y - $port_band - ($row + 1) * $slice_height - $row * $channel}]
   place_macro -macro_name [[dict get $slices $row] getName] -location "$margin_x $y" -orientation R0
   place_macro -macro_name [[dict get $slices [expr {4 + $row}]] getName] -location "$spine_east $y" -orientation MY
 }
@@ -61,25 +65,37 @@ dict for {number inst} $slices {
     [microns [$box xMin]] [microns [$box yMin]]]
 }
 
-# Spine rows
-# Rows stand only in the spine, 2 um clear of each column, so the channels between slices hold no cells.
+# Spine rows and port bands
+# Between the bands rows stand only in the spine, 2 um clear of each column, so the channels between slices
+# hold no cells. Band rows cross the whole core.
 set keepout 2.0
 set row_west [expr {ceil(($spine_west + $keepout) / $site_width) * $site_width}]
 set row_east [expr {floor(($spine_east - $keepout) / $site_width) * $site_width}]
 set row_sites [expr {round(($row_east - $row_west) / $site_width)}]
+set band_sites [expr {round($core_width / $site_width)}]
+set north_band [expr {$die_height - $margin_y - $port_band + $band_gap}]
+set south_band [expr {$die_height - $margin_y - $port_band - 4 * $slice_height - 3 * $channel - $band_gap}]
 set row_site [[lindex [$db_block getRows] 0] getSite]
 set rows {}
 foreach row [$db_block getRows] {
   lappend rows [list [$row getName] [lindex [$row getOrigin] 1] [$row getOrient]]
   odb::dbRow_destroy $row
 }
+set band_rows 0
 foreach row $rows {
   lassign $row name y orient
-  odb::dbRow_create $db_block $name $row_site [ord::microns_to_dbu $row_west] $y $orient HORIZONTAL \
-    $row_sites [ord::microns_to_dbu $site_width]
+  set bottom [microns $y]
+  if {$bottom >= $north_band - 1e-6 || $bottom + $row_height <= $south_band + 1e-6} {
+    odb::dbRow_create $db_block $name $row_site [ord::microns_to_dbu $margin_x] $y $orient HORIZONTAL \
+      $band_sites [ord::microns_to_dbu $site_width]
+    incr band_rows
+  } else {
+    odb::dbRow_create $db_block $name $row_site [ord::microns_to_dbu $row_west] $y $orient HORIZONTAL \
+      $row_sites [ord::microns_to_dbu $site_width]
+  }
 }
-puts $report [format "spine rows %d of %.3f um from x %.3f" [llength $rows] [expr {$row_sites * $site_width}] \
-  $row_west]
+puts $report [format "spine rows %d of %.3f um from x %.3f, port band rows %d" [expr {[llength $rows] - $band_rows}] \
+  [expr {$row_sites * $site_width}] $row_west $band_rows]
 
 # Taps
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25

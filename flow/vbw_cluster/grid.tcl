@@ -14,7 +14,38 @@ set first_column [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 define_pdn_grid -name cluster -voltage_domains CORE -pins M9
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Export corridors
+# Over each column the export bus runs straight from the die's edge into the slices' corridor. In the port bands
+# no M5 strap crosses it, and the band rows over it take their supply along the rails from the straps beside it.
+set core_east [ord::dbu_to_microns [[$db_block getCoreArea] xMax]]
+set corridors {}
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  set low 1e9
+  set high -1e9
+  foreach term [$inst getITerms] {
+    if {![string match exp_in_* [[$term getMTerm] getName]]} continue
+    set box [$term getBBox]
+    set low [expr {min($low, [ord::dbu_to_microns [$box xMin]])}]
+    set high [expr {max($high, [ord::dbu_to_microns [$box xMax]])}]
+  }
+  lappend corridors [list [format %.3f [expr {$low - 1.0}]] [format %.3f [expr {$high + 1.0}]]]
+}
+set corridors [lsort -unique -real -index 0 $corridors]
+set strap_pitch 5.4
+set strap_offset 0.3
+set low $core_west
+foreach span [concat $corridors [list [list $core_east $core_east]]] {
+  lassign $span corridor_west corridor_east
+  set first [expr {ceil(($low - $core_west - $strap_offset) / $strap_pitch) * $strap_pitch + $strap_offset}]
+  set count [expr {int(($corridor_west - $core_west - $first - 0.312) / $strap_pitch) + 1}]
+  if {$count > 0} {
+    add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $first \
+      -number_of_straps $count
+  }
+  set low $corridor_east
+}
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5}
@@ -41,6 +72,23 @@ add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 # Slices
 # The slices' M6 straps are their supply pins, and the M7 straps cross them. The halo keeps the spine's M5 and M6
 # straps out of the channels, where the export bus crosses between slices.
-define_pdn_grid -name slices -macro -cells $macro_master -voltage_domains CORE -halo {2.0 5.0 2.0 5.0} \
-  -grid_over_boundary
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+# The column's end slices keep only 1 um towards the port bands, whose rows stand 1.08 um from them.
+set slices {}
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    lappend slices [list [$inst getName] [[$inst getBBox] yMin]]
+  }
+}
+set slices [lsort -integer -index 1 $slices]
+set south_y [lindex $slices 0 1]
+set north_y [lindex $slices end 1]
+set groups [dict create north {} middle {} south {}]
+foreach slice $slices {
+  lassign $slice name y
+  dict lappend groups [expr {$y == $north_y ? "north" : ($y == $south_y ? "south" : "middle")}] $name
+}
+foreach {group halo} {north {2.0 5.0 2.0 1.0} middle {2.0 5.0 2.0 5.0} south {2.0 1.0 2.0 5.0}} {
+  define_pdn_grid -name slices_$group -macro -instances [dict get $groups $group] -voltage_domains CORE \
+    -halo $halo -grid_over_boundary
+  add_pdn_connect -grid slices_$group -layers {M6 M7} -cut_pitch 0.078
+}

@@ -109,6 +109,7 @@ cluster-check-test: $(CLUSTER)/tests/turned_slice.def flow/check/floorplan_check
 		> $(CLUSTER)/tests/turned_slice.txt; then cat $(CLUSTER)/tests/turned_slice.txt; exit 1; fi
 	cat $(CLUSTER)/tests/turned_slice.txt
 	grep -q '^FAIL orientation .*slice 5 is R0' $(CLUSTER)/tests/turned_slice.txt
+	grep -q '^FAIL keepouts ' $(CLUSTER)/tests/turned_slice.txt
 
 # Flow gate, on the routed cluster
 CLUSTER_GATE_ENV = LEFS="$(CLUSTER_LEFS)" LIBERTY="$(CLUSTER_LIBERTY)" PLATFORM_DIR=$(PLATFORM_DIR) \
