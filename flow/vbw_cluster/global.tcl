@@ -6,6 +6,26 @@ load_stage 4_scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
+# Port buffers
+# Every port that switches gets a buffer, the export ports' in the bands beside the slices. Timing repair takes
+# out buffers that it finds idle, these too unless they are kept.
+set db_block [ord::get_db_block]
+set before [dict create]
+foreach inst [$db_block getInsts] {
+  dict set before [$inst getName] 1
+}
+buffer_ports -buffer_cell $port_buffer
+set port_buffers {}
+foreach inst [$db_block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+set file [open $reports/$stage.txt a]
+puts $file "port buffers [llength $port_buffers]"
+close $file
+
 # First placement
 hook global_placement
 global_placement -timing_driven -density $place_density

@@ -21,6 +21,7 @@ set synchronizer_first_stage *first_stage*
 # Placement
 # The spine is mostly wire, so its cells spread along the links at a low density.
 set place_density 0.5
+set port_buffer BUFx4_ASAP7_75t_L
 
 # Clock tree
 # The trunk climbs the spine on M5. The slices' clock pins count with their own insertion delay, which their
