@@ -99,682 +99,682 @@ reason = "held by the core side while the acknowledge is up, and taken by the fa
 
 [power]
 # Bump feed points, written by flow/vbw_cluster/power_sources.py from the grid stage's DEF
-# 8 columns by 21 rows of bumps on a 50 um pitch, die 424.332 x 1064.340 um
+# 8 columns by 21 rows of bumps on a 50 um pitch, die 424.332 x 1080.540 um
 sources.VDD = [
-  ["M9", 31.166, 32.170],
-  ["M9", 35.166, 32.170],
-  ["M9", 39.166, 32.170],
-  ["M9", 43.166, 32.170],
-  ["M9", 31.166, 82.170],
-  ["M9", 35.166, 82.170],
-  ["M9", 39.166, 82.170],
-  ["M9", 43.166, 82.170],
-  ["M9", 31.166, 132.170],
-  ["M9", 35.166, 132.170],
-  ["M9", 39.166, 132.170],
-  ["M9", 43.166, 132.170],
-  ["M9", 31.166, 182.170],
-  ["M9", 35.166, 182.170],
-  ["M9", 39.166, 182.170],
-  ["M9", 43.166, 182.170],
-  ["M9", 31.166, 232.170],
-  ["M9", 35.166, 232.170],
-  ["M9", 39.166, 232.170],
-  ["M9", 43.166, 232.170],
-  ["M9", 31.166, 282.170],
-  ["M9", 35.166, 282.170],
-  ["M9", 39.166, 282.170],
-  ["M9", 43.166, 282.170],
-  ["M9", 31.166, 332.170],
-  ["M9", 35.166, 332.170],
-  ["M9", 39.166, 332.170],
-  ["M9", 43.166, 332.170],
-  ["M9", 31.166, 382.170],
-  ["M9", 35.166, 382.170],
-  ["M9", 39.166, 382.170],
-  ["M9", 43.166, 382.170],
-  ["M9", 31.166, 432.170],
-  ["M9", 35.166, 432.170],
-  ["M9", 39.166, 432.170],
-  ["M9", 43.166, 432.170],
-  ["M9", 31.166, 482.170],
-  ["M9", 35.166, 482.170],
-  ["M9", 39.166, 482.170],
-  ["M9", 43.166, 482.170],
-  ["M9", 31.166, 532.170],
-  ["M9", 35.166, 532.170],
-  ["M9", 39.166, 532.170],
-  ["M9", 43.166, 532.170],
-  ["M9", 31.166, 582.170],
-  ["M9", 35.166, 582.170],
-  ["M9", 39.166, 582.170],
-  ["M9", 43.166, 582.170],
-  ["M9", 31.166, 632.170],
-  ["M9", 35.166, 632.170],
-  ["M9", 39.166, 632.170],
-  ["M9", 43.166, 632.170],
-  ["M9", 31.166, 682.170],
-  ["M9", 35.166, 682.170],
-  ["M9", 39.166, 682.170],
-  ["M9", 43.166, 682.170],
-  ["M9", 31.166, 732.170],
-  ["M9", 35.166, 732.170],
-  ["M9", 39.166, 732.170],
-  ["M9", 43.166, 732.170],
-  ["M9", 31.166, 782.170],
-  ["M9", 35.166, 782.170],
-  ["M9", 39.166, 782.170],
-  ["M9", 43.166, 782.170],
-  ["M9", 31.166, 832.170],
-  ["M9", 35.166, 832.170],
-  ["M9", 39.166, 832.170],
-  ["M9", 43.166, 832.170],
-  ["M9", 31.166, 882.170],
-  ["M9", 35.166, 882.170],
-  ["M9", 39.166, 882.170],
-  ["M9", 43.166, 882.170],
-  ["M9", 31.166, 932.170],
-  ["M9", 35.166, 932.170],
-  ["M9", 39.166, 932.170],
-  ["M9", 43.166, 932.170],
-  ["M9", 31.166, 982.170],
-  ["M9", 35.166, 982.170],
-  ["M9", 39.166, 982.170],
-  ["M9", 43.166, 982.170],
-  ["M9", 31.166, 1032.170],
-  ["M9", 35.166, 1032.170],
-  ["M9", 39.166, 1032.170],
-  ["M9", 43.166, 1032.170],
-  ["M9", 131.166, 32.170],
-  ["M9", 135.166, 32.170],
-  ["M9", 139.166, 32.170],
-  ["M9", 143.166, 32.170],
-  ["M9", 131.166, 82.170],
-  ["M9", 135.166, 82.170],
-  ["M9", 139.166, 82.170],
-  ["M9", 143.166, 82.170],
-  ["M9", 131.166, 132.170],
-  ["M9", 135.166, 132.170],
-  ["M9", 139.166, 132.170],
-  ["M9", 143.166, 132.170],
-  ["M9", 131.166, 182.170],
-  ["M9", 135.166, 182.170],
-  ["M9", 139.166, 182.170],
-  ["M9", 143.166, 182.170],
-  ["M9", 131.166, 232.170],
-  ["M9", 135.166, 232.170],
-  ["M9", 139.166, 232.170],
-  ["M9", 143.166, 232.170],
-  ["M9", 131.166, 282.170],
-  ["M9", 135.166, 282.170],
-  ["M9", 139.166, 282.170],
-  ["M9", 143.166, 282.170],
-  ["M9", 131.166, 332.170],
-  ["M9", 135.166, 332.170],
-  ["M9", 139.166, 332.170],
-  ["M9", 143.166, 332.170],
-  ["M9", 131.166, 382.170],
-  ["M9", 135.166, 382.170],
-  ["M9", 139.166, 382.170],
-  ["M9", 143.166, 382.170],
-  ["M9", 131.166, 432.170],
-  ["M9", 135.166, 432.170],
-  ["M9", 139.166, 432.170],
-  ["M9", 143.166, 432.170],
-  ["M9", 131.166, 482.170],
-  ["M9", 135.166, 482.170],
-  ["M9", 139.166, 482.170],
-  ["M9", 143.166, 482.170],
-  ["M9", 131.166, 532.170],
-  ["M9", 135.166, 532.170],
-  ["M9", 139.166, 532.170],
-  ["M9", 143.166, 532.170],
-  ["M9", 131.166, 582.170],
-  ["M9", 135.166, 582.170],
-  ["M9", 139.166, 582.170],
-  ["M9", 143.166, 582.170],
-  ["M9", 131.166, 632.170],
-  ["M9", 135.166, 632.170],
-  ["M9", 139.166, 632.170],
-  ["M9", 143.166, 632.170],
-  ["M9", 131.166, 682.170],
-  ["M9", 135.166, 682.170],
-  ["M9", 139.166, 682.170],
-  ["M9", 143.166, 682.170],
-  ["M9", 131.166, 732.170],
-  ["M9", 135.166, 732.170],
-  ["M9", 139.166, 732.170],
-  ["M9", 143.166, 732.170],
-  ["M9", 131.166, 782.170],
-  ["M9", 135.166, 782.170],
-  ["M9", 139.166, 782.170],
-  ["M9", 143.166, 782.170],
-  ["M9", 131.166, 832.170],
-  ["M9", 135.166, 832.170],
-  ["M9", 139.166, 832.170],
-  ["M9", 143.166, 832.170],
-  ["M9", 131.166, 882.170],
-  ["M9", 135.166, 882.170],
-  ["M9", 139.166, 882.170],
-  ["M9", 143.166, 882.170],
-  ["M9", 131.166, 932.170],
-  ["M9", 135.166, 932.170],
-  ["M9", 139.166, 932.170],
-  ["M9", 143.166, 932.170],
-  ["M9", 131.166, 982.170],
-  ["M9", 135.166, 982.170],
-  ["M9", 139.166, 982.170],
-  ["M9", 143.166, 982.170],
-  ["M9", 131.166, 1032.170],
-  ["M9", 135.166, 1032.170],
-  ["M9", 139.166, 1032.170],
-  ["M9", 143.166, 1032.170],
-  ["M9", 231.166, 32.170],
-  ["M9", 235.166, 32.170],
-  ["M9", 239.166, 32.170],
-  ["M9", 243.166, 32.170],
-  ["M9", 231.166, 82.170],
-  ["M9", 235.166, 82.170],
-  ["M9", 239.166, 82.170],
-  ["M9", 243.166, 82.170],
-  ["M9", 231.166, 132.170],
-  ["M9", 235.166, 132.170],
-  ["M9", 239.166, 132.170],
-  ["M9", 243.166, 132.170],
-  ["M9", 231.166, 182.170],
-  ["M9", 235.166, 182.170],
-  ["M9", 239.166, 182.170],
-  ["M9", 243.166, 182.170],
-  ["M9", 231.166, 232.170],
-  ["M9", 235.166, 232.170],
-  ["M9", 239.166, 232.170],
-  ["M9", 243.166, 232.170],
-  ["M9", 231.166, 282.170],
-  ["M9", 235.166, 282.170],
-  ["M9", 239.166, 282.170],
-  ["M9", 243.166, 282.170],
-  ["M9", 231.166, 332.170],
-  ["M9", 235.166, 332.170],
-  ["M9", 239.166, 332.170],
-  ["M9", 243.166, 332.170],
-  ["M9", 231.166, 382.170],
-  ["M9", 235.166, 382.170],
-  ["M9", 239.166, 382.170],
-  ["M9", 243.166, 382.170],
-  ["M9", 231.166, 432.170],
-  ["M9", 235.166, 432.170],
-  ["M9", 239.166, 432.170],
-  ["M9", 243.166, 432.170],
-  ["M9", 231.166, 482.170],
-  ["M9", 235.166, 482.170],
-  ["M9", 239.166, 482.170],
-  ["M9", 243.166, 482.170],
-  ["M9", 231.166, 532.170],
-  ["M9", 235.166, 532.170],
-  ["M9", 239.166, 532.170],
-  ["M9", 243.166, 532.170],
-  ["M9", 231.166, 582.170],
-  ["M9", 235.166, 582.170],
-  ["M9", 239.166, 582.170],
-  ["M9", 243.166, 582.170],
-  ["M9", 231.166, 632.170],
-  ["M9", 235.166, 632.170],
-  ["M9", 239.166, 632.170],
-  ["M9", 243.166, 632.170],
-  ["M9", 231.166, 682.170],
-  ["M9", 235.166, 682.170],
-  ["M9", 239.166, 682.170],
-  ["M9", 243.166, 682.170],
-  ["M9", 231.166, 732.170],
-  ["M9", 235.166, 732.170],
-  ["M9", 239.166, 732.170],
-  ["M9", 243.166, 732.170],
-  ["M9", 231.166, 782.170],
-  ["M9", 235.166, 782.170],
-  ["M9", 239.166, 782.170],
-  ["M9", 243.166, 782.170],
-  ["M9", 231.166, 832.170],
-  ["M9", 235.166, 832.170],
-  ["M9", 239.166, 832.170],
-  ["M9", 243.166, 832.170],
-  ["M9", 231.166, 882.170],
-  ["M9", 235.166, 882.170],
-  ["M9", 239.166, 882.170],
-  ["M9", 243.166, 882.170],
-  ["M9", 231.166, 932.170],
-  ["M9", 235.166, 932.170],
-  ["M9", 239.166, 932.170],
-  ["M9", 243.166, 932.170],
-  ["M9", 231.166, 982.170],
-  ["M9", 235.166, 982.170],
-  ["M9", 239.166, 982.170],
-  ["M9", 243.166, 982.170],
-  ["M9", 231.166, 1032.170],
-  ["M9", 235.166, 1032.170],
-  ["M9", 239.166, 1032.170],
-  ["M9", 243.166, 1032.170],
-  ["M9", 331.166, 32.170],
-  ["M9", 335.166, 32.170],
-  ["M9", 339.166, 32.170],
-  ["M9", 343.166, 32.170],
-  ["M9", 331.166, 82.170],
-  ["M9", 335.166, 82.170],
-  ["M9", 339.166, 82.170],
-  ["M9", 343.166, 82.170],
-  ["M9", 331.166, 132.170],
-  ["M9", 335.166, 132.170],
-  ["M9", 339.166, 132.170],
-  ["M9", 343.166, 132.170],
-  ["M9", 331.166, 182.170],
-  ["M9", 335.166, 182.170],
-  ["M9", 339.166, 182.170],
-  ["M9", 343.166, 182.170],
-  ["M9", 331.166, 232.170],
-  ["M9", 335.166, 232.170],
-  ["M9", 339.166, 232.170],
-  ["M9", 343.166, 232.170],
-  ["M9", 331.166, 282.170],
-  ["M9", 335.166, 282.170],
-  ["M9", 339.166, 282.170],
-  ["M9", 343.166, 282.170],
-  ["M9", 331.166, 332.170],
-  ["M9", 335.166, 332.170],
-  ["M9", 339.166, 332.170],
-  ["M9", 343.166, 332.170],
-  ["M9", 331.166, 382.170],
-  ["M9", 335.166, 382.170],
-  ["M9", 339.166, 382.170],
-  ["M9", 343.166, 382.170],
-  ["M9", 331.166, 432.170],
-  ["M9", 335.166, 432.170],
-  ["M9", 339.166, 432.170],
-  ["M9", 343.166, 432.170],
-  ["M9", 331.166, 482.170],
-  ["M9", 335.166, 482.170],
-  ["M9", 339.166, 482.170],
-  ["M9", 343.166, 482.170],
-  ["M9", 331.166, 532.170],
-  ["M9", 335.166, 532.170],
-  ["M9", 339.166, 532.170],
-  ["M9", 343.166, 532.170],
-  ["M9", 331.166, 582.170],
-  ["M9", 335.166, 582.170],
-  ["M9", 339.166, 582.170],
-  ["M9", 343.166, 582.170],
-  ["M9", 331.166, 632.170],
-  ["M9", 335.166, 632.170],
-  ["M9", 339.166, 632.170],
-  ["M9", 343.166, 632.170],
-  ["M9", 331.166, 682.170],
-  ["M9", 335.166, 682.170],
-  ["M9", 339.166, 682.170],
-  ["M9", 343.166, 682.170],
-  ["M9", 331.166, 732.170],
-  ["M9", 335.166, 732.170],
-  ["M9", 339.166, 732.170],
-  ["M9", 343.166, 732.170],
-  ["M9", 331.166, 782.170],
-  ["M9", 335.166, 782.170],
-  ["M9", 339.166, 782.170],
-  ["M9", 343.166, 782.170],
-  ["M9", 331.166, 832.170],
-  ["M9", 335.166, 832.170],
-  ["M9", 339.166, 832.170],
-  ["M9", 343.166, 832.170],
-  ["M9", 331.166, 882.170],
-  ["M9", 335.166, 882.170],
-  ["M9", 339.166, 882.170],
-  ["M9", 343.166, 882.170],
-  ["M9", 331.166, 932.170],
-  ["M9", 335.166, 932.170],
-  ["M9", 339.166, 932.170],
-  ["M9", 343.166, 932.170],
-  ["M9", 331.166, 982.170],
-  ["M9", 335.166, 982.170],
-  ["M9", 339.166, 982.170],
-  ["M9", 343.166, 982.170],
-  ["M9", 331.166, 1032.170],
-  ["M9", 335.166, 1032.170],
-  ["M9", 339.166, 1032.170],
-  ["M9", 343.166, 1032.170],
+  ["M9", 31.166, 40.270],
+  ["M9", 35.166, 40.270],
+  ["M9", 39.166, 40.270],
+  ["M9", 43.166, 40.270],
+  ["M9", 31.166, 90.270],
+  ["M9", 35.166, 90.270],
+  ["M9", 39.166, 90.270],
+  ["M9", 43.166, 90.270],
+  ["M9", 31.166, 140.270],
+  ["M9", 35.166, 140.270],
+  ["M9", 39.166, 140.270],
+  ["M9", 43.166, 140.270],
+  ["M9", 31.166, 190.270],
+  ["M9", 35.166, 190.270],
+  ["M9", 39.166, 190.270],
+  ["M9", 43.166, 190.270],
+  ["M9", 31.166, 240.270],
+  ["M9", 35.166, 240.270],
+  ["M9", 39.166, 240.270],
+  ["M9", 43.166, 240.270],
+  ["M9", 31.166, 290.270],
+  ["M9", 35.166, 290.270],
+  ["M9", 39.166, 290.270],
+  ["M9", 43.166, 290.270],
+  ["M9", 31.166, 340.270],
+  ["M9", 35.166, 340.270],
+  ["M9", 39.166, 340.270],
+  ["M9", 43.166, 340.270],
+  ["M9", 31.166, 390.270],
+  ["M9", 35.166, 390.270],
+  ["M9", 39.166, 390.270],
+  ["M9", 43.166, 390.270],
+  ["M9", 31.166, 440.270],
+  ["M9", 35.166, 440.270],
+  ["M9", 39.166, 440.270],
+  ["M9", 43.166, 440.270],
+  ["M9", 31.166, 490.270],
+  ["M9", 35.166, 490.270],
+  ["M9", 39.166, 490.270],
+  ["M9", 43.166, 490.270],
+  ["M9", 31.166, 540.270],
+  ["M9", 35.166, 540.270],
+  ["M9", 39.166, 540.270],
+  ["M9", 43.166, 540.270],
+  ["M9", 31.166, 590.270],
+  ["M9", 35.166, 590.270],
+  ["M9", 39.166, 590.270],
+  ["M9", 43.166, 590.270],
+  ["M9", 31.166, 640.270],
+  ["M9", 35.166, 640.270],
+  ["M9", 39.166, 640.270],
+  ["M9", 43.166, 640.270],
+  ["M9", 31.166, 690.270],
+  ["M9", 35.166, 690.270],
+  ["M9", 39.166, 690.270],
+  ["M9", 43.166, 690.270],
+  ["M9", 31.166, 740.270],
+  ["M9", 35.166, 740.270],
+  ["M9", 39.166, 740.270],
+  ["M9", 43.166, 740.270],
+  ["M9", 31.166, 790.270],
+  ["M9", 35.166, 790.270],
+  ["M9", 39.166, 790.270],
+  ["M9", 43.166, 790.270],
+  ["M9", 31.166, 840.270],
+  ["M9", 35.166, 840.270],
+  ["M9", 39.166, 840.270],
+  ["M9", 43.166, 840.270],
+  ["M9", 31.166, 890.270],
+  ["M9", 35.166, 890.270],
+  ["M9", 39.166, 890.270],
+  ["M9", 43.166, 890.270],
+  ["M9", 31.166, 940.270],
+  ["M9", 35.166, 940.270],
+  ["M9", 39.166, 940.270],
+  ["M9", 43.166, 940.270],
+  ["M9", 31.166, 990.270],
+  ["M9", 35.166, 990.270],
+  ["M9", 39.166, 990.270],
+  ["M9", 43.166, 990.270],
+  ["M9", 31.166, 1040.270],
+  ["M9", 35.166, 1040.270],
+  ["M9", 39.166, 1040.270],
+  ["M9", 43.166, 1040.270],
+  ["M9", 131.166, 40.270],
+  ["M9", 135.166, 40.270],
+  ["M9", 139.166, 40.270],
+  ["M9", 143.166, 40.270],
+  ["M9", 131.166, 90.270],
+  ["M9", 135.166, 90.270],
+  ["M9", 139.166, 90.270],
+  ["M9", 143.166, 90.270],
+  ["M9", 131.166, 140.270],
+  ["M9", 135.166, 140.270],
+  ["M9", 139.166, 140.270],
+  ["M9", 143.166, 140.270],
+  ["M9", 131.166, 190.270],
+  ["M9", 135.166, 190.270],
+  ["M9", 139.166, 190.270],
+  ["M9", 143.166, 190.270],
+  ["M9", 131.166, 240.270],
+  ["M9", 135.166, 240.270],
+  ["M9", 139.166, 240.270],
+  ["M9", 143.166, 240.270],
+  ["M9", 131.166, 290.270],
+  ["M9", 135.166, 290.270],
+  ["M9", 139.166, 290.270],
+  ["M9", 143.166, 290.270],
+  ["M9", 131.166, 340.270],
+  ["M9", 135.166, 340.270],
+  ["M9", 139.166, 340.270],
+  ["M9", 143.166, 340.270],
+  ["M9", 131.166, 390.270],
+  ["M9", 135.166, 390.270],
+  ["M9", 139.166, 390.270],
+  ["M9", 143.166, 390.270],
+  ["M9", 131.166, 440.270],
+  ["M9", 135.166, 440.270],
+  ["M9", 139.166, 440.270],
+  ["M9", 143.166, 440.270],
+  ["M9", 131.166, 490.270],
+  ["M9", 135.166, 490.270],
+  ["M9", 139.166, 490.270],
+  ["M9", 143.166, 490.270],
+  ["M9", 131.166, 540.270],
+  ["M9", 135.166, 540.270],
+  ["M9", 139.166, 540.270],
+  ["M9", 143.166, 540.270],
+  ["M9", 131.166, 590.270],
+  ["M9", 135.166, 590.270],
+  ["M9", 139.166, 590.270],
+  ["M9", 143.166, 590.270],
+  ["M9", 131.166, 640.270],
+  ["M9", 135.166, 640.270],
+  ["M9", 139.166, 640.270],
+  ["M9", 143.166, 640.270],
+  ["M9", 131.166, 690.270],
+  ["M9", 135.166, 690.270],
+  ["M9", 139.166, 690.270],
+  ["M9", 143.166, 690.270],
+  ["M9", 131.166, 740.270],
+  ["M9", 135.166, 740.270],
+  ["M9", 139.166, 740.270],
+  ["M9", 143.166, 740.270],
+  ["M9", 131.166, 790.270],
+  ["M9", 135.166, 790.270],
+  ["M9", 139.166, 790.270],
+  ["M9", 143.166, 790.270],
+  ["M9", 131.166, 840.270],
+  ["M9", 135.166, 840.270],
+  ["M9", 139.166, 840.270],
+  ["M9", 143.166, 840.270],
+  ["M9", 131.166, 890.270],
+  ["M9", 135.166, 890.270],
+  ["M9", 139.166, 890.270],
+  ["M9", 143.166, 890.270],
+  ["M9", 131.166, 940.270],
+  ["M9", 135.166, 940.270],
+  ["M9", 139.166, 940.270],
+  ["M9", 143.166, 940.270],
+  ["M9", 131.166, 990.270],
+  ["M9", 135.166, 990.270],
+  ["M9", 139.166, 990.270],
+  ["M9", 143.166, 990.270],
+  ["M9", 131.166, 1040.270],
+  ["M9", 135.166, 1040.270],
+  ["M9", 139.166, 1040.270],
+  ["M9", 143.166, 1040.270],
+  ["M9", 231.166, 40.270],
+  ["M9", 235.166, 40.270],
+  ["M9", 239.166, 40.270],
+  ["M9", 243.166, 40.270],
+  ["M9", 231.166, 90.270],
+  ["M9", 235.166, 90.270],
+  ["M9", 239.166, 90.270],
+  ["M9", 243.166, 90.270],
+  ["M9", 231.166, 140.270],
+  ["M9", 235.166, 140.270],
+  ["M9", 239.166, 140.270],
+  ["M9", 243.166, 140.270],
+  ["M9", 231.166, 190.270],
+  ["M9", 235.166, 190.270],
+  ["M9", 239.166, 190.270],
+  ["M9", 243.166, 190.270],
+  ["M9", 231.166, 240.270],
+  ["M9", 235.166, 240.270],
+  ["M9", 239.166, 240.270],
+  ["M9", 243.166, 240.270],
+  ["M9", 231.166, 290.270],
+  ["M9", 235.166, 290.270],
+  ["M9", 239.166, 290.270],
+  ["M9", 243.166, 290.270],
+  ["M9", 231.166, 340.270],
+  ["M9", 235.166, 340.270],
+  ["M9", 239.166, 340.270],
+  ["M9", 243.166, 340.270],
+  ["M9", 231.166, 390.270],
+  ["M9", 235.166, 390.270],
+  ["M9", 239.166, 390.270],
+  ["M9", 243.166, 390.270],
+  ["M9", 231.166, 440.270],
+  ["M9", 235.166, 440.270],
+  ["M9", 239.166, 440.270],
+  ["M9", 243.166, 440.270],
+  ["M9", 231.166, 490.270],
+  ["M9", 235.166, 490.270],
+  ["M9", 239.166, 490.270],
+  ["M9", 243.166, 490.270],
+  ["M9", 231.166, 540.270],
+  ["M9", 235.166, 540.270],
+  ["M9", 239.166, 540.270],
+  ["M9", 243.166, 540.270],
+  ["M9", 231.166, 590.270],
+  ["M9", 235.166, 590.270],
+  ["M9", 239.166, 590.270],
+  ["M9", 243.166, 590.270],
+  ["M9", 231.166, 640.270],
+  ["M9", 235.166, 640.270],
+  ["M9", 239.166, 640.270],
+  ["M9", 243.166, 640.270],
+  ["M9", 231.166, 690.270],
+  ["M9", 235.166, 690.270],
+  ["M9", 239.166, 690.270],
+  ["M9", 243.166, 690.270],
+  ["M9", 231.166, 740.270],
+  ["M9", 235.166, 740.270],
+  ["M9", 239.166, 740.270],
+  ["M9", 243.166, 740.270],
+  ["M9", 231.166, 790.270],
+  ["M9", 235.166, 790.270],
+  ["M9", 239.166, 790.270],
+  ["M9", 243.166, 790.270],
+  ["M9", 231.166, 840.270],
+  ["M9", 235.166, 840.270],
+  ["M9", 239.166, 840.270],
+  ["M9", 243.166, 840.270],
+  ["M9", 231.166, 890.270],
+  ["M9", 235.166, 890.270],
+  ["M9", 239.166, 890.270],
+  ["M9", 243.166, 890.270],
+  ["M9", 231.166, 940.270],
+  ["M9", 235.166, 940.270],
+  ["M9", 239.166, 940.270],
+  ["M9", 243.166, 940.270],
+  ["M9", 231.166, 990.270],
+  ["M9", 235.166, 990.270],
+  ["M9", 239.166, 990.270],
+  ["M9", 243.166, 990.270],
+  ["M9", 231.166, 1040.270],
+  ["M9", 235.166, 1040.270],
+  ["M9", 239.166, 1040.270],
+  ["M9", 243.166, 1040.270],
+  ["M9", 331.166, 40.270],
+  ["M9", 335.166, 40.270],
+  ["M9", 339.166, 40.270],
+  ["M9", 343.166, 40.270],
+  ["M9", 331.166, 90.270],
+  ["M9", 335.166, 90.270],
+  ["M9", 339.166, 90.270],
+  ["M9", 343.166, 90.270],
+  ["M9", 331.166, 140.270],
+  ["M9", 335.166, 140.270],
+  ["M9", 339.166, 140.270],
+  ["M9", 343.166, 140.270],
+  ["M9", 331.166, 190.270],
+  ["M9", 335.166, 190.270],
+  ["M9", 339.166, 190.270],
+  ["M9", 343.166, 190.270],
+  ["M9", 331.166, 240.270],
+  ["M9", 335.166, 240.270],
+  ["M9", 339.166, 240.270],
+  ["M9", 343.166, 240.270],
+  ["M9", 331.166, 290.270],
+  ["M9", 335.166, 290.270],
+  ["M9", 339.166, 290.270],
+  ["M9", 343.166, 290.270],
+  ["M9", 331.166, 340.270],
+  ["M9", 335.166, 340.270],
+  ["M9", 339.166, 340.270],
+  ["M9", 343.166, 340.270],
+  ["M9", 331.166, 390.270],
+  ["M9", 335.166, 390.270],
+  ["M9", 339.166, 390.270],
+  ["M9", 343.166, 390.270],
+  ["M9", 331.166, 440.270],
+  ["M9", 335.166, 440.270],
+  ["M9", 339.166, 440.270],
+  ["M9", 343.166, 440.270],
+  ["M9", 331.166, 490.270],
+  ["M9", 335.166, 490.270],
+  ["M9", 339.166, 490.270],
+  ["M9", 343.166, 490.270],
+  ["M9", 331.166, 540.270],
+  ["M9", 335.166, 540.270],
+  ["M9", 339.166, 540.270],
+  ["M9", 343.166, 540.270],
+  ["M9", 331.166, 590.270],
+  ["M9", 335.166, 590.270],
+  ["M9", 339.166, 590.270],
+  ["M9", 343.166, 590.270],
+  ["M9", 331.166, 640.270],
+  ["M9", 335.166, 640.270],
+  ["M9", 339.166, 640.270],
+  ["M9", 343.166, 640.270],
+  ["M9", 331.166, 690.270],
+  ["M9", 335.166, 690.270],
+  ["M9", 339.166, 690.270],
+  ["M9", 343.166, 690.270],
+  ["M9", 331.166, 740.270],
+  ["M9", 335.166, 740.270],
+  ["M9", 339.166, 740.270],
+  ["M9", 343.166, 740.270],
+  ["M9", 331.166, 790.270],
+  ["M9", 335.166, 790.270],
+  ["M9", 339.166, 790.270],
+  ["M9", 343.166, 790.270],
+  ["M9", 331.166, 840.270],
+  ["M9", 335.166, 840.270],
+  ["M9", 339.166, 840.270],
+  ["M9", 343.166, 840.270],
+  ["M9", 331.166, 890.270],
+  ["M9", 335.166, 890.270],
+  ["M9", 339.166, 890.270],
+  ["M9", 343.166, 890.270],
+  ["M9", 331.166, 940.270],
+  ["M9", 335.166, 940.270],
+  ["M9", 339.166, 940.270],
+  ["M9", 343.166, 940.270],
+  ["M9", 331.166, 990.270],
+  ["M9", 335.166, 990.270],
+  ["M9", 339.166, 990.270],
+  ["M9", 343.166, 990.270],
+  ["M9", 331.166, 1040.270],
+  ["M9", 335.166, 1040.270],
+  ["M9", 339.166, 1040.270],
+  ["M9", 343.166, 1040.270],
 ]
 sources.VSS = [
-  ["M9", 81.166, 32.170],
-  ["M9", 85.166, 32.170],
-  ["M9", 89.166, 32.170],
-  ["M9", 93.166, 32.170],
-  ["M9", 81.166, 82.170],
-  ["M9", 85.166, 82.170],
-  ["M9", 89.166, 82.170],
-  ["M9", 93.166, 82.170],
-  ["M9", 81.166, 132.170],
-  ["M9", 85.166, 132.170],
-  ["M9", 89.166, 132.170],
-  ["M9", 93.166, 132.170],
-  ["M9", 81.166, 182.170],
-  ["M9", 85.166, 182.170],
-  ["M9", 89.166, 182.170],
-  ["M9", 93.166, 182.170],
-  ["M9", 81.166, 232.170],
-  ["M9", 85.166, 232.170],
-  ["M9", 89.166, 232.170],
-  ["M9", 93.166, 232.170],
-  ["M9", 81.166, 282.170],
-  ["M9", 85.166, 282.170],
-  ["M9", 89.166, 282.170],
-  ["M9", 93.166, 282.170],
-  ["M9", 81.166, 332.170],
-  ["M9", 85.166, 332.170],
-  ["M9", 89.166, 332.170],
-  ["M9", 93.166, 332.170],
-  ["M9", 81.166, 382.170],
-  ["M9", 85.166, 382.170],
-  ["M9", 89.166, 382.170],
-  ["M9", 93.166, 382.170],
-  ["M9", 81.166, 432.170],
-  ["M9", 85.166, 432.170],
-  ["M9", 89.166, 432.170],
-  ["M9", 93.166, 432.170],
-  ["M9", 81.166, 482.170],
-  ["M9", 85.166, 482.170],
-  ["M9", 89.166, 482.170],
-  ["M9", 93.166, 482.170],
-  ["M9", 81.166, 532.170],
-  ["M9", 85.166, 532.170],
-  ["M9", 89.166, 532.170],
-  ["M9", 93.166, 532.170],
-  ["M9", 81.166, 582.170],
-  ["M9", 85.166, 582.170],
-  ["M9", 89.166, 582.170],
-  ["M9", 93.166, 582.170],
-  ["M9", 81.166, 632.170],
-  ["M9", 85.166, 632.170],
-  ["M9", 89.166, 632.170],
-  ["M9", 93.166, 632.170],
-  ["M9", 81.166, 682.170],
-  ["M9", 85.166, 682.170],
-  ["M9", 89.166, 682.170],
-  ["M9", 93.166, 682.170],
-  ["M9", 81.166, 732.170],
-  ["M9", 85.166, 732.170],
-  ["M9", 89.166, 732.170],
-  ["M9", 93.166, 732.170],
-  ["M9", 81.166, 782.170],
-  ["M9", 85.166, 782.170],
-  ["M9", 89.166, 782.170],
-  ["M9", 93.166, 782.170],
-  ["M9", 81.166, 832.170],
-  ["M9", 85.166, 832.170],
-  ["M9", 89.166, 832.170],
-  ["M9", 93.166, 832.170],
-  ["M9", 81.166, 882.170],
-  ["M9", 85.166, 882.170],
-  ["M9", 89.166, 882.170],
-  ["M9", 93.166, 882.170],
-  ["M9", 81.166, 932.170],
-  ["M9", 85.166, 932.170],
-  ["M9", 89.166, 932.170],
-  ["M9", 93.166, 932.170],
-  ["M9", 81.166, 982.170],
-  ["M9", 85.166, 982.170],
-  ["M9", 89.166, 982.170],
-  ["M9", 93.166, 982.170],
-  ["M9", 81.166, 1032.170],
-  ["M9", 85.166, 1032.170],
-  ["M9", 89.166, 1032.170],
-  ["M9", 93.166, 1032.170],
-  ["M9", 181.166, 32.170],
-  ["M9", 185.166, 32.170],
-  ["M9", 189.166, 32.170],
-  ["M9", 193.166, 32.170],
-  ["M9", 181.166, 82.170],
-  ["M9", 185.166, 82.170],
-  ["M9", 189.166, 82.170],
-  ["M9", 193.166, 82.170],
-  ["M9", 181.166, 132.170],
-  ["M9", 185.166, 132.170],
-  ["M9", 189.166, 132.170],
-  ["M9", 193.166, 132.170],
-  ["M9", 181.166, 182.170],
-  ["M9", 185.166, 182.170],
-  ["M9", 189.166, 182.170],
-  ["M9", 193.166, 182.170],
-  ["M9", 181.166, 232.170],
-  ["M9", 185.166, 232.170],
-  ["M9", 189.166, 232.170],
-  ["M9", 193.166, 232.170],
-  ["M9", 181.166, 282.170],
-  ["M9", 185.166, 282.170],
-  ["M9", 189.166, 282.170],
-  ["M9", 193.166, 282.170],
-  ["M9", 181.166, 332.170],
-  ["M9", 185.166, 332.170],
-  ["M9", 189.166, 332.170],
-  ["M9", 193.166, 332.170],
-  ["M9", 181.166, 382.170],
-  ["M9", 185.166, 382.170],
-  ["M9", 189.166, 382.170],
-  ["M9", 193.166, 382.170],
-  ["M9", 181.166, 432.170],
-  ["M9", 185.166, 432.170],
-  ["M9", 189.166, 432.170],
-  ["M9", 193.166, 432.170],
-  ["M9", 181.166, 482.170],
-  ["M9", 185.166, 482.170],
-  ["M9", 189.166, 482.170],
-  ["M9", 193.166, 482.170],
-  ["M9", 181.166, 532.170],
-  ["M9", 185.166, 532.170],
-  ["M9", 189.166, 532.170],
-  ["M9", 193.166, 532.170],
-  ["M9", 181.166, 582.170],
-  ["M9", 185.166, 582.170],
-  ["M9", 189.166, 582.170],
-  ["M9", 193.166, 582.170],
-  ["M9", 181.166, 632.170],
-  ["M9", 185.166, 632.170],
-  ["M9", 189.166, 632.170],
-  ["M9", 193.166, 632.170],
-  ["M9", 181.166, 682.170],
-  ["M9", 185.166, 682.170],
-  ["M9", 189.166, 682.170],
-  ["M9", 193.166, 682.170],
-  ["M9", 181.166, 732.170],
-  ["M9", 185.166, 732.170],
-  ["M9", 189.166, 732.170],
-  ["M9", 193.166, 732.170],
-  ["M9", 181.166, 782.170],
-  ["M9", 185.166, 782.170],
-  ["M9", 189.166, 782.170],
-  ["M9", 193.166, 782.170],
-  ["M9", 181.166, 832.170],
-  ["M9", 185.166, 832.170],
-  ["M9", 189.166, 832.170],
-  ["M9", 193.166, 832.170],
-  ["M9", 181.166, 882.170],
-  ["M9", 185.166, 882.170],
-  ["M9", 189.166, 882.170],
-  ["M9", 193.166, 882.170],
-  ["M9", 181.166, 932.170],
-  ["M9", 185.166, 932.170],
-  ["M9", 189.166, 932.170],
-  ["M9", 193.166, 932.170],
-  ["M9", 181.166, 982.170],
-  ["M9", 185.166, 982.170],
-  ["M9", 189.166, 982.170],
-  ["M9", 193.166, 982.170],
-  ["M9", 181.166, 1032.170],
-  ["M9", 185.166, 1032.170],
-  ["M9", 189.166, 1032.170],
-  ["M9", 193.166, 1032.170],
-  ["M9", 281.166, 32.170],
-  ["M9", 285.166, 32.170],
-  ["M9", 289.166, 32.170],
-  ["M9", 293.166, 32.170],
-  ["M9", 281.166, 82.170],
-  ["M9", 285.166, 82.170],
-  ["M9", 289.166, 82.170],
-  ["M9", 293.166, 82.170],
-  ["M9", 281.166, 132.170],
-  ["M9", 285.166, 132.170],
-  ["M9", 289.166, 132.170],
-  ["M9", 293.166, 132.170],
-  ["M9", 281.166, 182.170],
-  ["M9", 285.166, 182.170],
-  ["M9", 289.166, 182.170],
-  ["M9", 293.166, 182.170],
-  ["M9", 281.166, 232.170],
-  ["M9", 285.166, 232.170],
-  ["M9", 289.166, 232.170],
-  ["M9", 293.166, 232.170],
-  ["M9", 281.166, 282.170],
-  ["M9", 285.166, 282.170],
-  ["M9", 289.166, 282.170],
-  ["M9", 293.166, 282.170],
-  ["M9", 281.166, 332.170],
-  ["M9", 285.166, 332.170],
-  ["M9", 289.166, 332.170],
-  ["M9", 293.166, 332.170],
-  ["M9", 281.166, 382.170],
-  ["M9", 285.166, 382.170],
-  ["M9", 289.166, 382.170],
-  ["M9", 293.166, 382.170],
-  ["M9", 281.166, 432.170],
-  ["M9", 285.166, 432.170],
-  ["M9", 289.166, 432.170],
-  ["M9", 293.166, 432.170],
-  ["M9", 281.166, 482.170],
-  ["M9", 285.166, 482.170],
-  ["M9", 289.166, 482.170],
-  ["M9", 293.166, 482.170],
-  ["M9", 281.166, 532.170],
-  ["M9", 285.166, 532.170],
-  ["M9", 289.166, 532.170],
-  ["M9", 293.166, 532.170],
-  ["M9", 281.166, 582.170],
-  ["M9", 285.166, 582.170],
-  ["M9", 289.166, 582.170],
-  ["M9", 293.166, 582.170],
-  ["M9", 281.166, 632.170],
-  ["M9", 285.166, 632.170],
-  ["M9", 289.166, 632.170],
-  ["M9", 293.166, 632.170],
-  ["M9", 281.166, 682.170],
-  ["M9", 285.166, 682.170],
-  ["M9", 289.166, 682.170],
-  ["M9", 293.166, 682.170],
-  ["M9", 281.166, 732.170],
-  ["M9", 285.166, 732.170],
-  ["M9", 289.166, 732.170],
-  ["M9", 293.166, 732.170],
-  ["M9", 281.166, 782.170],
-  ["M9", 285.166, 782.170],
-  ["M9", 289.166, 782.170],
-  ["M9", 293.166, 782.170],
-  ["M9", 281.166, 832.170],
-  ["M9", 285.166, 832.170],
-  ["M9", 289.166, 832.170],
-  ["M9", 293.166, 832.170],
-  ["M9", 281.166, 882.170],
-  ["M9", 285.166, 882.170],
-  ["M9", 289.166, 882.170],
-  ["M9", 293.166, 882.170],
-  ["M9", 281.166, 932.170],
-  ["M9", 285.166, 932.170],
-  ["M9", 289.166, 932.170],
-  ["M9", 293.166, 932.170],
-  ["M9", 281.166, 982.170],
-  ["M9", 285.166, 982.170],
-  ["M9", 289.166, 982.170],
-  ["M9", 293.166, 982.170],
-  ["M9", 281.166, 1032.170],
-  ["M9", 285.166, 1032.170],
-  ["M9", 289.166, 1032.170],
-  ["M9", 293.166, 1032.170],
-  ["M9", 381.166, 32.170],
-  ["M9", 385.166, 32.170],
-  ["M9", 389.166, 32.170],
-  ["M9", 393.166, 32.170],
-  ["M9", 381.166, 82.170],
-  ["M9", 385.166, 82.170],
-  ["M9", 389.166, 82.170],
-  ["M9", 393.166, 82.170],
-  ["M9", 381.166, 132.170],
-  ["M9", 385.166, 132.170],
-  ["M9", 389.166, 132.170],
-  ["M9", 393.166, 132.170],
-  ["M9", 381.166, 182.170],
-  ["M9", 385.166, 182.170],
-  ["M9", 389.166, 182.170],
-  ["M9", 393.166, 182.170],
-  ["M9", 381.166, 232.170],
-  ["M9", 385.166, 232.170],
-  ["M9", 389.166, 232.170],
-  ["M9", 393.166, 232.170],
-  ["M9", 381.166, 282.170],
-  ["M9", 385.166, 282.170],
-  ["M9", 389.166, 282.170],
-  ["M9", 393.166, 282.170],
-  ["M9", 381.166, 332.170],
-  ["M9", 385.166, 332.170],
-  ["M9", 389.166, 332.170],
-  ["M9", 393.166, 332.170],
-  ["M9", 381.166, 382.170],
-  ["M9", 385.166, 382.170],
-  ["M9", 389.166, 382.170],
-  ["M9", 393.166, 382.170],
-  ["M9", 381.166, 432.170],
-  ["M9", 385.166, 432.170],
-  ["M9", 389.166, 432.170],
-  ["M9", 393.166, 432.170],
-  ["M9", 381.166, 482.170],
-  ["M9", 385.166, 482.170],
-  ["M9", 389.166, 482.170],
-  ["M9", 393.166, 482.170],
-  ["M9", 381.166, 532.170],
-  ["M9", 385.166, 532.170],
-  ["M9", 389.166, 532.170],
-  ["M9", 393.166, 532.170],
-  ["M9", 381.166, 582.170],
-  ["M9", 385.166, 582.170],
-  ["M9", 389.166, 582.170],
-  ["M9", 393.166, 582.170],
-  ["M9", 381.166, 632.170],
-  ["M9", 385.166, 632.170],
-  ["M9", 389.166, 632.170],
-  ["M9", 393.166, 632.170],
-  ["M9", 381.166, 682.170],
-  ["M9", 385.166, 682.170],
-  ["M9", 389.166, 682.170],
-  ["M9", 393.166, 682.170],
-  ["M9", 381.166, 732.170],
-  ["M9", 385.166, 732.170],
-  ["M9", 389.166, 732.170],
-  ["M9", 393.166, 732.170],
-  ["M9", 381.166, 782.170],
-  ["M9", 385.166, 782.170],
-  ["M9", 389.166, 782.170],
-  ["M9", 393.166, 782.170],
-  ["M9", 381.166, 832.170],
-  ["M9", 385.166, 832.170],
-  ["M9", 389.166, 832.170],
-  ["M9", 393.166, 832.170],
-  ["M9", 381.166, 882.170],
-  ["M9", 385.166, 882.170],
-  ["M9", 389.166, 882.170],
-  ["M9", 393.166, 882.170],
-  ["M9", 381.166, 932.170],
-  ["M9", 385.166, 932.170],
-  ["M9", 389.166, 932.170],
-  ["M9", 393.166, 932.170],
-  ["M9", 381.166, 982.170],
-  ["M9", 385.166, 982.170],
-  ["M9", 389.166, 982.170],
-  ["M9", 393.166, 982.170],
-  ["M9", 381.166, 1032.170],
-  ["M9", 385.166, 1032.170],
-  ["M9", 389.166, 1032.170],
-  ["M9", 393.166, 1032.170],
+  ["M9", 81.166, 40.270],
+  ["M9", 85.166, 40.270],
+  ["M9", 89.166, 40.270],
+  ["M9", 93.166, 40.270],
+  ["M9", 81.166, 90.270],
+  ["M9", 85.166, 90.270],
+  ["M9", 89.166, 90.270],
+  ["M9", 93.166, 90.270],
+  ["M9", 81.166, 140.270],
+  ["M9", 85.166, 140.270],
+  ["M9", 89.166, 140.270],
+  ["M9", 93.166, 140.270],
+  ["M9", 81.166, 190.270],
+  ["M9", 85.166, 190.270],
+  ["M9", 89.166, 190.270],
+  ["M9", 93.166, 190.270],
+  ["M9", 81.166, 240.270],
+  ["M9", 85.166, 240.270],
+  ["M9", 89.166, 240.270],
+  ["M9", 93.166, 240.270],
+  ["M9", 81.166, 290.270],
+  ["M9", 85.166, 290.270],
+  ["M9", 89.166, 290.270],
+  ["M9", 93.166, 290.270],
+  ["M9", 81.166, 340.270],
+  ["M9", 85.166, 340.270],
+  ["M9", 89.166, 340.270],
+  ["M9", 93.166, 340.270],
+  ["M9", 81.166, 390.270],
+  ["M9", 85.166, 390.270],
+  ["M9", 89.166, 390.270],
+  ["M9", 93.166, 390.270],
+  ["M9", 81.166, 440.270],
+  ["M9", 85.166, 440.270],
+  ["M9", 89.166, 440.270],
+  ["M9", 93.166, 440.270],
+  ["M9", 81.166, 490.270],
+  ["M9", 85.166, 490.270],
+  ["M9", 89.166, 490.270],
+  ["M9", 93.166, 490.270],
+  ["M9", 81.166, 540.270],
+  ["M9", 85.166, 540.270],
+  ["M9", 89.166, 540.270],
+  ["M9", 93.166, 540.270],
+  ["M9", 81.166, 590.270],
+  ["M9", 85.166, 590.270],
+  ["M9", 89.166, 590.270],
+  ["M9", 93.166, 590.270],
+  ["M9", 81.166, 640.270],
+  ["M9", 85.166, 640.270],
+  ["M9", 89.166, 640.270],
+  ["M9", 93.166, 640.270],
+  ["M9", 81.166, 690.270],
+  ["M9", 85.166, 690.270],
+  ["M9", 89.166, 690.270],
+  ["M9", 93.166, 690.270],
+  ["M9", 81.166, 740.270],
+  ["M9", 85.166, 740.270],
+  ["M9", 89.166, 740.270],
+  ["M9", 93.166, 740.270],
+  ["M9", 81.166, 790.270],
+  ["M9", 85.166, 790.270],
+  ["M9", 89.166, 790.270],
+  ["M9", 93.166, 790.270],
+  ["M9", 81.166, 840.270],
+  ["M9", 85.166, 840.270],
+  ["M9", 89.166, 840.270],
+  ["M9", 93.166, 840.270],
+  ["M9", 81.166, 890.270],
+  ["M9", 85.166, 890.270],
+  ["M9", 89.166, 890.270],
+  ["M9", 93.166, 890.270],
+  ["M9", 81.166, 940.270],
+  ["M9", 85.166, 940.270],
+  ["M9", 89.166, 940.270],
+  ["M9", 93.166, 940.270],
+  ["M9", 81.166, 990.270],
+  ["M9", 85.166, 990.270],
+  ["M9", 89.166, 990.270],
+  ["M9", 93.166, 990.270],
+  ["M9", 81.166, 1040.270],
+  ["M9", 85.166, 1040.270],
+  ["M9", 89.166, 1040.270],
+  ["M9", 93.166, 1040.270],
+  ["M9", 181.166, 40.270],
+  ["M9", 185.166, 40.270],
+  ["M9", 189.166, 40.270],
+  ["M9", 193.166, 40.270],
+  ["M9", 181.166, 90.270],
+  ["M9", 185.166, 90.270],
+  ["M9", 189.166, 90.270],
+  ["M9", 193.166, 90.270],
+  ["M9", 181.166, 140.270],
+  ["M9", 185.166, 140.270],
+  ["M9", 189.166, 140.270],
+  ["M9", 193.166, 140.270],
+  ["M9", 181.166, 190.270],
+  ["M9", 185.166, 190.270],
+  ["M9", 189.166, 190.270],
+  ["M9", 193.166, 190.270],
+  ["M9", 181.166, 240.270],
+  ["M9", 185.166, 240.270],
+  ["M9", 189.166, 240.270],
+  ["M9", 193.166, 240.270],
+  ["M9", 181.166, 290.270],
+  ["M9", 185.166, 290.270],
+  ["M9", 189.166, 290.270],
+  ["M9", 193.166, 290.270],
+  ["M9", 181.166, 340.270],
+  ["M9", 185.166, 340.270],
+  ["M9", 189.166, 340.270],
+  ["M9", 193.166, 340.270],
+  ["M9", 181.166, 390.270],
+  ["M9", 185.166, 390.270],
+  ["M9", 189.166, 390.270],
+  ["M9", 193.166, 390.270],
+  ["M9", 181.166, 440.270],
+  ["M9", 185.166, 440.270],
+  ["M9", 189.166, 440.270],
+  ["M9", 193.166, 440.270],
+  ["M9", 181.166, 490.270],
+  ["M9", 185.166, 490.270],
+  ["M9", 189.166, 490.270],
+  ["M9", 193.166, 490.270],
+  ["M9", 181.166, 540.270],
+  ["M9", 185.166, 540.270],
+  ["M9", 189.166, 540.270],
+  ["M9", 193.166, 540.270],
+  ["M9", 181.166, 590.270],
+  ["M9", 185.166, 590.270],
+  ["M9", 189.166, 590.270],
+  ["M9", 193.166, 590.270],
+  ["M9", 181.166, 640.270],
+  ["M9", 185.166, 640.270],
+  ["M9", 189.166, 640.270],
+  ["M9", 193.166, 640.270],
+  ["M9", 181.166, 690.270],
+  ["M9", 185.166, 690.270],
+  ["M9", 189.166, 690.270],
+  ["M9", 193.166, 690.270],
+  ["M9", 181.166, 740.270],
+  ["M9", 185.166, 740.270],
+  ["M9", 189.166, 740.270],
+  ["M9", 193.166, 740.270],
+  ["M9", 181.166, 790.270],
+  ["M9", 185.166, 790.270],
+  ["M9", 189.166, 790.270],
+  ["M9", 193.166, 790.270],
+  ["M9", 181.166, 840.270],
+  ["M9", 185.166, 840.270],
+  ["M9", 189.166, 840.270],
+  ["M9", 193.166, 840.270],
+  ["M9", 181.166, 890.270],
+  ["M9", 185.166, 890.270],
+  ["M9", 189.166, 890.270],
+  ["M9", 193.166, 890.270],
+  ["M9", 181.166, 940.270],
+  ["M9", 185.166, 940.270],
+  ["M9", 189.166, 940.270],
+  ["M9", 193.166, 940.270],
+  ["M9", 181.166, 990.270],
+  ["M9", 185.166, 990.270],
+  ["M9", 189.166, 990.270],
+  ["M9", 193.166, 990.270],
+  ["M9", 181.166, 1040.270],
+  ["M9", 185.166, 1040.270],
+  ["M9", 189.166, 1040.270],
+  ["M9", 193.166, 1040.270],
+  ["M9", 281.166, 40.270],
+  ["M9", 285.166, 40.270],
+  ["M9", 289.166, 40.270],
+  ["M9", 293.166, 40.270],
+  ["M9", 281.166, 90.270],
+  ["M9", 285.166, 90.270],
+  ["M9", 289.166, 90.270],
+  ["M9", 293.166, 90.270],
+  ["M9", 281.166, 140.270],
+  ["M9", 285.166, 140.270],
+  ["M9", 289.166, 140.270],
+  ["M9", 293.166, 140.270],
+  ["M9", 281.166, 190.270],
+  ["M9", 285.166, 190.270],
+  ["M9", 289.166, 190.270],
+  ["M9", 293.166, 190.270],
+  ["M9", 281.166, 240.270],
+  ["M9", 285.166, 240.270],
+  ["M9", 289.166, 240.270],
+  ["M9", 293.166, 240.270],
+  ["M9", 281.166, 290.270],
+  ["M9", 285.166, 290.270],
+  ["M9", 289.166, 290.270],
+  ["M9", 293.166, 290.270],
+  ["M9", 281.166, 340.270],
+  ["M9", 285.166, 340.270],
+  ["M9", 289.166, 340.270],
+  ["M9", 293.166, 340.270],
+  ["M9", 281.166, 390.270],
+  ["M9", 285.166, 390.270],
+  ["M9", 289.166, 390.270],
+  ["M9", 293.166, 390.270],
+  ["M9", 281.166, 440.270],
+  ["M9", 285.166, 440.270],
+  ["M9", 289.166, 440.270],
+  ["M9", 293.166, 440.270],
+  ["M9", 281.166, 490.270],
+  ["M9", 285.166, 490.270],
+  ["M9", 289.166, 490.270],
+  ["M9", 293.166, 490.270],
+  ["M9", 281.166, 540.270],
+  ["M9", 285.166, 540.270],
+  ["M9", 289.166, 540.270],
+  ["M9", 293.166, 540.270],
+  ["M9", 281.166, 590.270],
+  ["M9", 285.166, 590.270],
+  ["M9", 289.166, 590.270],
+  ["M9", 293.166, 590.270],
+  ["M9", 281.166, 640.270],
+  ["M9", 285.166, 640.270],
+  ["M9", 289.166, 640.270],
+  ["M9", 293.166, 640.270],
+  ["M9", 281.166, 690.270],
+  ["M9", 285.166, 690.270],
+  ["M9", 289.166, 690.270],
+  ["M9", 293.166, 690.270],
+  ["M9", 281.166, 740.270],
+  ["M9", 285.166, 740.270],
+  ["M9", 289.166, 740.270],
+  ["M9", 293.166, 740.270],
+  ["M9", 281.166, 790.270],
+  ["M9", 285.166, 790.270],
+  ["M9", 289.166, 790.270],
+  ["M9", 293.166, 790.270],
+  ["M9", 281.166, 840.270],
+  ["M9", 285.166, 840.270],
+  ["M9", 289.166, 840.270],
+  ["M9", 293.166, 840.270],
+  ["M9", 281.166, 890.270],
+  ["M9", 285.166, 890.270],
+  ["M9", 289.166, 890.270],
+  ["M9", 293.166, 890.270],
+  ["M9", 281.166, 940.270],
+  ["M9", 285.166, 940.270],
+  ["M9", 289.166, 940.270],
+  ["M9", 293.166, 940.270],
+  ["M9", 281.166, 990.270],
+  ["M9", 285.166, 990.270],
+  ["M9", 289.166, 990.270],
+  ["M9", 293.166, 990.270],
+  ["M9", 281.166, 1040.270],
+  ["M9", 285.166, 1040.270],
+  ["M9", 289.166, 1040.270],
+  ["M9", 293.166, 1040.270],
+  ["M9", 381.166, 40.270],
+  ["M9", 385.166, 40.270],
+  ["M9", 389.166, 40.270],
+  ["M9", 393.166, 40.270],
+  ["M9", 381.166, 90.270],
+  ["M9", 385.166, 90.270],
+  ["M9", 389.166, 90.270],
+  ["M9", 393.166, 90.270],
+  ["M9", 381.166, 140.270],
+  ["M9", 385.166, 140.270],
+  ["M9", 389.166, 140.270],
+  ["M9", 393.166, 140.270],
+  ["M9", 381.166, 190.270],
+  ["M9", 385.166, 190.270],
+  ["M9", 389.166, 190.270],
+  ["M9", 393.166, 190.270],
+  ["M9", 381.166, 240.270],
+  ["M9", 385.166, 240.270],
+  ["M9", 389.166, 240.270],
+  ["M9", 393.166, 240.270],
+  ["M9", 381.166, 290.270],
+  ["M9", 385.166, 290.270],
+  ["M9", 389.166, 290.270],
+  ["M9", 393.166, 290.270],
+  ["M9", 381.166, 340.270],
+  ["M9", 385.166, 340.270],
+  ["M9", 389.166, 340.270],
+  ["M9", 393.166, 340.270],
+  ["M9", 381.166, 390.270],
+  ["M9", 385.166, 390.270],
+  ["M9", 389.166, 390.270],
+  ["M9", 393.166, 390.270],
+  ["M9", 381.166, 440.270],
+  ["M9", 385.166, 440.270],
+  ["M9", 389.166, 440.270],
+  ["M9", 393.166, 440.270],
+  ["M9", 381.166, 490.270],
+  ["M9", 385.166, 490.270],
+  ["M9", 389.166, 490.270],
+  ["M9", 393.166, 490.270],
+  ["M9", 381.166, 540.270],
+  ["M9", 385.166, 540.270],
+  ["M9", 389.166, 540.270],
+  ["M9", 393.166, 540.270],
+  ["M9", 381.166, 590.270],
+  ["M9", 385.166, 590.270],
+  ["M9", 389.166, 590.270],
+  ["M9", 393.166, 590.270],
+  ["M9", 381.166, 640.270],
+  ["M9", 385.166, 640.270],
+  ["M9", 389.166, 640.270],
+  ["M9", 393.166, 640.270],
+  ["M9", 381.166, 690.270],
+  ["M9", 385.166, 690.270],
+  ["M9", 389.166, 690.270],
+  ["M9", 393.166, 690.270],
+  ["M9", 381.166, 740.270],
+  ["M9", 385.166, 740.270],
+  ["M9", 389.166, 740.270],
+  ["M9", 393.166, 740.270],
+  ["M9", 381.166, 790.270],
+  ["M9", 385.166, 790.270],
+  ["M9", 389.166, 790.270],
+  ["M9", 393.166, 790.270],
+  ["M9", 381.166, 840.270],
+  ["M9", 385.166, 840.270],
+  ["M9", 389.166, 840.270],
+  ["M9", 393.166, 840.270],
+  ["M9", 381.166, 890.270],
+  ["M9", 385.166, 890.270],
+  ["M9", 389.166, 890.270],
+  ["M9", 393.166, 890.270],
+  ["M9", 381.166, 940.270],
+  ["M9", 385.166, 940.270],
+  ["M9", 389.166, 940.270],
+  ["M9", 393.166, 940.270],
+  ["M9", 381.166, 990.270],
+  ["M9", 385.166, 990.270],
+  ["M9", 389.166, 990.270],
+  ["M9", 393.166, 990.270],
+  ["M9", 381.166, 1040.270],
+  ["M9", 385.166, 1040.270],
+  ["M9", 389.166, 1040.270],
+  ["M9", 393.166, 1040.270],
 ]
 # End of bump feed points
 
