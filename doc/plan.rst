@@ -825,14 +825,19 @@ the register link, about 2,300 in all. At half of the M3 and M5 tracks (24 wires
 =======================================  ==============================================
 item                                     value
 =======================================  ==============================================
-width                                    2.05 + 150.1 + 100 + 150.1 + 2.05 = 404.3 um
-height                                   5.13 + 4 x 239.8 + 3 x 10 + 5.13 = 999.5 um
-area                                     0.40 mm2
+width                                    2.05 + 160.1 + 100 + 160.1 + 2.05 = 424.3 um
+height                                   5.13 + 8.1 + 4 x 256.0 + 3 x 10 + 8.1 + 5.13 = 1,080.3 um, 1,080.5 in whole rows
+area                                     0.46 mm2
 spine                                    100 um wide, full height
 link register spacing                    one stage per row, 250 um
 =======================================  ==============================================
 
-The spine's cells keep 2 um from the slices, so the channels stay free of cells. The 5 um margins at
+The spine's cells keep 2 um from the slices, so the channels stay free of cells. An 8.1 um band of
+rows runs across the core above the north slices and below the south slices. It holds a buffer for
+every port that switches, so no port meets logic or a slice pin directly, and the export ports'
+buffers stand there, right over each column's corridor. M5 straps are kept off the corridor within
+the bands, since the export bus runs straight down to the slices on M3 and M5 there, and the rows
+over the corridor take their supply along the rails from the straps beside it. The 5 um margins at
 the north and south edges let the export bus and the spine's pins reach the die edge. The quad ports
 enter at the north end over the spine, the export bus at the north and south ends over each column's
 corridor, and AXI4, AHB-Lite, clocks, resets and scan at the south end over the spine.
