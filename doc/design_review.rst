@@ -121,9 +121,10 @@ pin.
        own drop is only about 0.34%.
      - medium
      - Shares of 0.45% for the slice and 2.55% for the cluster, held as 0.36% and 2.04% at the
-       workload's own peak power. The M9 pads are sized from an early cluster IR run.
-     - signoff ir at both levels with the bumps as sources, after routing, and an early
-       cluster IR run in the run records (the early run was not usable, see the run records)
+       workload's own peak power. The upper straps are sized from static IR runs of the
+       cluster's grid stage with each slice at its own run's peak power.
+     - signoff ir at both levels with the bumps as sources, after routing, and the grid-stage
+       IR runs of the cluster in the run records
    * - DR-12
      - The synchronized core reset and the register link start at the spine's south end and reach
        the row-0 slices, 500 to 980 um away, in one cycle. That is about 380 to 450 ps against a

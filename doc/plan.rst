@@ -914,9 +914,12 @@ Power grid and IR drop
 The slice grid has M1 and M2 rails, M5 straps that also reach the macros' M4 rails, and M6 straps
 that are the slice's power pins. The cluster adds M7 straps onto the slices' M6 pins, M8, and M9
 straps under the bump columns. Bumps are on a 50 um grid over the whole cluster, with columns
-alternating between VDD and VSS, and each bump feeds four 1.6 um M9 straps of its net over its
-landing pad. On the die above that gives 8 columns of 19, so 152 bumps. The M9 landing pads and
-straps are sized from an early cluster IR run on the slice's current map.
+alternating between VDD and VSS, and each bump feeds five 1.6 um M9 straps of its net over its
+landing pad. On the die above that gives 8 columns of 21, so 168 bumps. Each net's bump columns
+stand 100 um apart, so a slice's current crosses up to 50 um sideways, and M8 is the only upper layer
+that runs that way. M8 therefore takes its widest wire, 2 um every 6 um for each net, and M7 pairs
+of 0.544 um stand every 2.7 um, so that 59 M7 straps land on every slice pin. The strap sizes come
+from static IR analyses of the grid stage with each slice at its own run's peak power.
 
 Elsewhere in the slice a VSS and VDD pair of 0.12 um M5 straps repeats every 2.16 um, and every
 strap meets each rail of its net with a via stack. Two parts of the slice need a grid of their own.

@@ -1,6 +1,6 @@
-================================================
-Cluster port buffers and port bands (cluster-f4)
-================================================
+===================================
+Cluster port buffers and port bands
+===================================
 
 The whole sign-off run of cluster-f3 failed its electrical check on ports: 2,066 ports met logic
 or a slice pin with no buffer between. The cluster had rows only in the spine, so the export ports,
@@ -33,12 +33,12 @@ a channel, where the check reports ``FAIL keepouts``.
 Results
 -------
 
-cluster-t4 is the bands on the slice-f8 layout, and cluster-f4 the bands on slice-f10, the slice
+cluster-t4 is the bands on the slice-f8 layout, and cluster-t5 the bands on slice-f10, the slice
 with the new corridor grid (``2026-12-22-slice-ir.rst``). Both routed with overflow 0 and no router
 violation, and the flow gate passes on both with the slack listed.
 
 ============================ ============== ============== ==============
-Flow figure (SS unless said)  cluster-f3     cluster-t4     cluster-f4
+Flow figure (SS unless said)  cluster-f3     cluster-t4     cluster-t5
 ============================ ============== ============== ==============
 setup WNS                    -47.1 ps       -78.8 ps       -94.0 ps
 setup TNS                    -25,435 ps     -60,432 ps     -71,354 ps
@@ -55,5 +55,5 @@ root of these misses, is unchanged, and ``vbw_cluster:slack`` in ``signoff/pendi
 Not checked
 -----------
 
-Sign-off has not yet run on cluster-t4 or cluster-f4, so the port check's result on them is not
+Sign-off has not yet run on cluster-t4 or cluster-t5, so the port check's result on them is not
 known, and the slew count above is the flow's own, over both loaded corners.

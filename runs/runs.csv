@@ -48,3 +48,6 @@ slice-t5,2026-12-22,53bb7c1,16,global route,1.7,0.0,4.5,0,,13008,83503,2026-12-2
 slice-t6,2026-12-22,1725f7a,16,global route,0.4,0.0,4.0,0,,12901,81450,2026-12-22-slice-ir.rst,slice-t4 with the export stages' clock buffers placed inside their regions; port registers -18.2 to +23.9 ps at SS after the tree
 slice-t7,2026-12-22,1725f7a,16,detailed placement,,,,,,,,2026-12-22-slice-ir.rst,failed: M3 supply columns in the corridor; legalization placed none of the 1079 cells of the export regions (scratch change not committed)
 slice-f9,2026-12-22,1725f7a,16,final,3.2,0.0,4.1,0,0,13078,83818,2026-12-22-slice-ir.rst,slice-t6 routed; sign-off ir slack electrical drc: IR 0.297% VDD and 0.259% VSS (pass); setup +10.1 ps hold +3.6 ps; DRC pass; slew at 20 pins (SS); second run: routing grid placement LVS pass and port-register skew 36.2 ps (at most 35.45)
+slice-f10,2026-12-22,471279c,16,final,0.1,0.0,6.9,0,0,13219,87401,2026-12-22-slice-ir.rst,"slice-f9's grid with only the second export stage's clock buffers in its region, built at 8 threads; sign-off ir slack electrical clocks: IR 0.296% VDD and 0.257% VSS (pass), setup +11.0 ps, hold +6.2 ps, slew at 6 pins (SS), port-register skew 40.1 ps (at most 35.45)"
+cluster-t4,2026-12-22,065f450,16,final,-78.8,-60431.7,1.3,0,0,17300,119072,2026-12-22-cluster-port-bands.rst,port bands and a buffer on every switching port (4300) on slice-f8
+cluster-t5,2026-12-22,83538ff,16,final,-94.0,-71353.7,8.2,0,0,17180,115816,2026-12-22-cluster-port-bands.rst,"port bands and port buffers on slice-f10; flat timing SS setup -60.9 ps (1055 endpoints), hold -7.0 ps at TT, -5.3 ps at FF, clock slew 52.3 ps at TT"
