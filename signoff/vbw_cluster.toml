@@ -103,680 +103,848 @@ reason = "held by the core side while the acknowledge is up, and taken by the fa
 # Bump feed points, written by flow/vbw_cluster/power_sources.py from the grid stage's DEF
 # 8 columns by 21 rows of bumps on a 50 um pitch, die 424.332 x 1080.540 um
 sources.VDD = [
-  ["M9", 31.166, 40.270],
-  ["M9", 35.166, 40.270],
-  ["M9", 39.166, 40.270],
-  ["M9", 43.166, 40.270],
-  ["M9", 31.166, 90.270],
-  ["M9", 35.166, 90.270],
-  ["M9", 39.166, 90.270],
-  ["M9", 43.166, 90.270],
-  ["M9", 31.166, 140.270],
-  ["M9", 35.166, 140.270],
-  ["M9", 39.166, 140.270],
-  ["M9", 43.166, 140.270],
-  ["M9", 31.166, 190.270],
-  ["M9", 35.166, 190.270],
-  ["M9", 39.166, 190.270],
-  ["M9", 43.166, 190.270],
-  ["M9", 31.166, 240.270],
-  ["M9", 35.166, 240.270],
-  ["M9", 39.166, 240.270],
-  ["M9", 43.166, 240.270],
-  ["M9", 31.166, 290.270],
-  ["M9", 35.166, 290.270],
-  ["M9", 39.166, 290.270],
-  ["M9", 43.166, 290.270],
-  ["M9", 31.166, 340.270],
-  ["M9", 35.166, 340.270],
-  ["M9", 39.166, 340.270],
-  ["M9", 43.166, 340.270],
-  ["M9", 31.166, 390.270],
-  ["M9", 35.166, 390.270],
-  ["M9", 39.166, 390.270],
-  ["M9", 43.166, 390.270],
-  ["M9", 31.166, 440.270],
-  ["M9", 35.166, 440.270],
-  ["M9", 39.166, 440.270],
-  ["M9", 43.166, 440.270],
-  ["M9", 31.166, 490.270],
-  ["M9", 35.166, 490.270],
-  ["M9", 39.166, 490.270],
-  ["M9", 43.166, 490.270],
-  ["M9", 31.166, 540.270],
-  ["M9", 35.166, 540.270],
-  ["M9", 39.166, 540.270],
-  ["M9", 43.166, 540.270],
-  ["M9", 31.166, 590.270],
-  ["M9", 35.166, 590.270],
-  ["M9", 39.166, 590.270],
-  ["M9", 43.166, 590.270],
-  ["M9", 31.166, 640.270],
-  ["M9", 35.166, 640.270],
-  ["M9", 39.166, 640.270],
-  ["M9", 43.166, 640.270],
-  ["M9", 31.166, 690.270],
-  ["M9", 35.166, 690.270],
-  ["M9", 39.166, 690.270],
-  ["M9", 43.166, 690.270],
-  ["M9", 31.166, 740.270],
-  ["M9", 35.166, 740.270],
-  ["M9", 39.166, 740.270],
-  ["M9", 43.166, 740.270],
-  ["M9", 31.166, 790.270],
-  ["M9", 35.166, 790.270],
-  ["M9", 39.166, 790.270],
-  ["M9", 43.166, 790.270],
-  ["M9", 31.166, 840.270],
-  ["M9", 35.166, 840.270],
-  ["M9", 39.166, 840.270],
-  ["M9", 43.166, 840.270],
-  ["M9", 31.166, 890.270],
-  ["M9", 35.166, 890.270],
-  ["M9", 39.166, 890.270],
-  ["M9", 43.166, 890.270],
-  ["M9", 31.166, 940.270],
-  ["M9", 35.166, 940.270],
-  ["M9", 39.166, 940.270],
-  ["M9", 43.166, 940.270],
-  ["M9", 31.166, 990.270],
-  ["M9", 35.166, 990.270],
-  ["M9", 39.166, 990.270],
-  ["M9", 43.166, 990.270],
-  ["M9", 31.166, 1040.270],
-  ["M9", 35.166, 1040.270],
-  ["M9", 39.166, 1040.270],
-  ["M9", 43.166, 1040.270],
-  ["M9", 131.166, 40.270],
-  ["M9", 135.166, 40.270],
-  ["M9", 139.166, 40.270],
-  ["M9", 143.166, 40.270],
-  ["M9", 131.166, 90.270],
-  ["M9", 135.166, 90.270],
-  ["M9", 139.166, 90.270],
-  ["M9", 143.166, 90.270],
-  ["M9", 131.166, 140.270],
-  ["M9", 135.166, 140.270],
-  ["M9", 139.166, 140.270],
-  ["M9", 143.166, 140.270],
-  ["M9", 131.166, 190.270],
-  ["M9", 135.166, 190.270],
-  ["M9", 139.166, 190.270],
-  ["M9", 143.166, 190.270],
-  ["M9", 131.166, 240.270],
-  ["M9", 135.166, 240.270],
-  ["M9", 139.166, 240.270],
-  ["M9", 143.166, 240.270],
-  ["M9", 131.166, 290.270],
-  ["M9", 135.166, 290.270],
-  ["M9", 139.166, 290.270],
-  ["M9", 143.166, 290.270],
-  ["M9", 131.166, 340.270],
-  ["M9", 135.166, 340.270],
-  ["M9", 139.166, 340.270],
-  ["M9", 143.166, 340.270],
-  ["M9", 131.166, 390.270],
-  ["M9", 135.166, 390.270],
-  ["M9", 139.166, 390.270],
-  ["M9", 143.166, 390.270],
-  ["M9", 131.166, 440.270],
-  ["M9", 135.166, 440.270],
-  ["M9", 139.166, 440.270],
-  ["M9", 143.166, 440.270],
-  ["M9", 131.166, 490.270],
-  ["M9", 135.166, 490.270],
-  ["M9", 139.166, 490.270],
-  ["M9", 143.166, 490.270],
-  ["M9", 131.166, 540.270],
-  ["M9", 135.166, 540.270],
-  ["M9", 139.166, 540.270],
-  ["M9", 143.166, 540.270],
-  ["M9", 131.166, 590.270],
-  ["M9", 135.166, 590.270],
-  ["M9", 139.166, 590.270],
-  ["M9", 143.166, 590.270],
-  ["M9", 131.166, 640.270],
-  ["M9", 135.166, 640.270],
-  ["M9", 139.166, 640.270],
-  ["M9", 143.166, 640.270],
-  ["M9", 131.166, 690.270],
-  ["M9", 135.166, 690.270],
-  ["M9", 139.166, 690.270],
-  ["M9", 143.166, 690.270],
-  ["M9", 131.166, 740.270],
-  ["M9", 135.166, 740.270],
-  ["M9", 139.166, 740.270],
-  ["M9", 143.166, 740.270],
-  ["M9", 131.166, 790.270],
-  ["M9", 135.166, 790.270],
-  ["M9", 139.166, 790.270],
-  ["M9", 143.166, 790.270],
-  ["M9", 131.166, 840.270],
-  ["M9", 135.166, 840.270],
-  ["M9", 139.166, 840.270],
-  ["M9", 143.166, 840.270],
-  ["M9", 131.166, 890.270],
-  ["M9", 135.166, 890.270],
-  ["M9", 139.166, 890.270],
-  ["M9", 143.166, 890.270],
-  ["M9", 131.166, 940.270],
-  ["M9", 135.166, 940.270],
-  ["M9", 139.166, 940.270],
-  ["M9", 143.166, 940.270],
-  ["M9", 131.166, 990.270],
-  ["M9", 135.166, 990.270],
-  ["M9", 139.166, 990.270],
-  ["M9", 143.166, 990.270],
-  ["M9", 131.166, 1040.270],
-  ["M9", 135.166, 1040.270],
-  ["M9", 139.166, 1040.270],
-  ["M9", 143.166, 1040.270],
-  ["M9", 231.166, 40.270],
-  ["M9", 235.166, 40.270],
-  ["M9", 239.166, 40.270],
-  ["M9", 243.166, 40.270],
-  ["M9", 231.166, 90.270],
-  ["M9", 235.166, 90.270],
-  ["M9", 239.166, 90.270],
-  ["M9", 243.166, 90.270],
-  ["M9", 231.166, 140.270],
-  ["M9", 235.166, 140.270],
-  ["M9", 239.166, 140.270],
-  ["M9", 243.166, 140.270],
-  ["M9", 231.166, 190.270],
-  ["M9", 235.166, 190.270],
-  ["M9", 239.166, 190.270],
-  ["M9", 243.166, 190.270],
-  ["M9", 231.166, 240.270],
-  ["M9", 235.166, 240.270],
-  ["M9", 239.166, 240.270],
-  ["M9", 243.166, 240.270],
-  ["M9", 231.166, 290.270],
-  ["M9", 235.166, 290.270],
-  ["M9", 239.166, 290.270],
-  ["M9", 243.166, 290.270],
-  ["M9", 231.166, 340.270],
-  ["M9", 235.166, 340.270],
-  ["M9", 239.166, 340.270],
-  ["M9", 243.166, 340.270],
-  ["M9", 231.166, 390.270],
-  ["M9", 235.166, 390.270],
-  ["M9", 239.166, 390.270],
-  ["M9", 243.166, 390.270],
-  ["M9", 231.166, 440.270],
-  ["M9", 235.166, 440.270],
-  ["M9", 239.166, 440.270],
-  ["M9", 243.166, 440.270],
-  ["M9", 231.166, 490.270],
-  ["M9", 235.166, 490.270],
-  ["M9", 239.166, 490.270],
-  ["M9", 243.166, 490.270],
-  ["M9", 231.166, 540.270],
-  ["M9", 235.166, 540.270],
-  ["M9", 239.166, 540.270],
-  ["M9", 243.166, 540.270],
-  ["M9", 231.166, 590.270],
-  ["M9", 235.166, 590.270],
-  ["M9", 239.166, 590.270],
-  ["M9", 243.166, 590.270],
-  ["M9", 231.166, 640.270],
-  ["M9", 235.166, 640.270],
-  ["M9", 239.166, 640.270],
-  ["M9", 243.166, 640.270],
-  ["M9", 231.166, 690.270],
-  ["M9", 235.166, 690.270],
-  ["M9", 239.166, 690.270],
-  ["M9", 243.166, 690.270],
-  ["M9", 231.166, 740.270],
-  ["M9", 235.166, 740.270],
-  ["M9", 239.166, 740.270],
-  ["M9", 243.166, 740.270],
-  ["M9", 231.166, 790.270],
-  ["M9", 235.166, 790.270],
-  ["M9", 239.166, 790.270],
-  ["M9", 243.166, 790.270],
-  ["M9", 231.166, 840.270],
-  ["M9", 235.166, 840.270],
-  ["M9", 239.166, 840.270],
-  ["M9", 243.166, 840.270],
-  ["M9", 231.166, 890.270],
-  ["M9", 235.166, 890.270],
-  ["M9", 239.166, 890.270],
-  ["M9", 243.166, 890.270],
-  ["M9", 231.166, 940.270],
-  ["M9", 235.166, 940.270],
-  ["M9", 239.166, 940.270],
-  ["M9", 243.166, 940.270],
-  ["M9", 231.166, 990.270],
-  ["M9", 235.166, 990.270],
-  ["M9", 239.166, 990.270],
-  ["M9", 243.166, 990.270],
-  ["M9", 231.166, 1040.270],
-  ["M9", 235.166, 1040.270],
-  ["M9", 239.166, 1040.270],
-  ["M9", 243.166, 1040.270],
-  ["M9", 331.166, 40.270],
-  ["M9", 335.166, 40.270],
-  ["M9", 339.166, 40.270],
-  ["M9", 343.166, 40.270],
-  ["M9", 331.166, 90.270],
-  ["M9", 335.166, 90.270],
-  ["M9", 339.166, 90.270],
-  ["M9", 343.166, 90.270],
-  ["M9", 331.166, 140.270],
-  ["M9", 335.166, 140.270],
-  ["M9", 339.166, 140.270],
-  ["M9", 343.166, 140.270],
-  ["M9", 331.166, 190.270],
-  ["M9", 335.166, 190.270],
-  ["M9", 339.166, 190.270],
-  ["M9", 343.166, 190.270],
-  ["M9", 331.166, 240.270],
-  ["M9", 335.166, 240.270],
-  ["M9", 339.166, 240.270],
-  ["M9", 343.166, 240.270],
-  ["M9", 331.166, 290.270],
-  ["M9", 335.166, 290.270],
-  ["M9", 339.166, 290.270],
-  ["M9", 343.166, 290.270],
-  ["M9", 331.166, 340.270],
-  ["M9", 335.166, 340.270],
-  ["M9", 339.166, 340.270],
-  ["M9", 343.166, 340.270],
-  ["M9", 331.166, 390.270],
-  ["M9", 335.166, 390.270],
-  ["M9", 339.166, 390.270],
-  ["M9", 343.166, 390.270],
-  ["M9", 331.166, 440.270],
-  ["M9", 335.166, 440.270],
-  ["M9", 339.166, 440.270],
-  ["M9", 343.166, 440.270],
-  ["M9", 331.166, 490.270],
-  ["M9", 335.166, 490.270],
-  ["M9", 339.166, 490.270],
-  ["M9", 343.166, 490.270],
-  ["M9", 331.166, 540.270],
-  ["M9", 335.166, 540.270],
-  ["M9", 339.166, 540.270],
-  ["M9", 343.166, 540.270],
-  ["M9", 331.166, 590.270],
-  ["M9", 335.166, 590.270],
-  ["M9", 339.166, 590.270],
-  ["M9", 343.166, 590.270],
-  ["M9", 331.166, 640.270],
-  ["M9", 335.166, 640.270],
-  ["M9", 339.166, 640.270],
-  ["M9", 343.166, 640.270],
-  ["M9", 331.166, 690.270],
-  ["M9", 335.166, 690.270],
-  ["M9", 339.166, 690.270],
-  ["M9", 343.166, 690.270],
-  ["M9", 331.166, 740.270],
-  ["M9", 335.166, 740.270],
-  ["M9", 339.166, 740.270],
-  ["M9", 343.166, 740.270],
-  ["M9", 331.166, 790.270],
-  ["M9", 335.166, 790.270],
-  ["M9", 339.166, 790.270],
-  ["M9", 343.166, 790.270],
-  ["M9", 331.166, 840.270],
-  ["M9", 335.166, 840.270],
-  ["M9", 339.166, 840.270],
-  ["M9", 343.166, 840.270],
-  ["M9", 331.166, 890.270],
-  ["M9", 335.166, 890.270],
-  ["M9", 339.166, 890.270],
-  ["M9", 343.166, 890.270],
-  ["M9", 331.166, 940.270],
-  ["M9", 335.166, 940.270],
-  ["M9", 339.166, 940.270],
-  ["M9", 343.166, 940.270],
-  ["M9", 331.166, 990.270],
-  ["M9", 335.166, 990.270],
-  ["M9", 339.166, 990.270],
-  ["M9", 343.166, 990.270],
-  ["M9", 331.166, 1040.270],
-  ["M9", 335.166, 1040.270],
-  ["M9", 339.166, 1040.270],
-  ["M9", 343.166, 1040.270],
+  ["M9", 29.566, 40.270],
+  ["M9", 33.366, 40.270],
+  ["M9", 37.166, 40.270],
+  ["M9", 40.966, 40.270],
+  ["M9", 44.766, 40.270],
+  ["M9", 29.566, 90.270],
+  ["M9", 33.366, 90.270],
+  ["M9", 37.166, 90.270],
+  ["M9", 40.966, 90.270],
+  ["M9", 44.766, 90.270],
+  ["M9", 29.566, 140.270],
+  ["M9", 33.366, 140.270],
+  ["M9", 37.166, 140.270],
+  ["M9", 40.966, 140.270],
+  ["M9", 44.766, 140.270],
+  ["M9", 29.566, 190.270],
+  ["M9", 33.366, 190.270],
+  ["M9", 37.166, 190.270],
+  ["M9", 40.966, 190.270],
+  ["M9", 44.766, 190.270],
+  ["M9", 29.566, 240.270],
+  ["M9", 33.366, 240.270],
+  ["M9", 37.166, 240.270],
+  ["M9", 40.966, 240.270],
+  ["M9", 44.766, 240.270],
+  ["M9", 29.566, 290.270],
+  ["M9", 33.366, 290.270],
+  ["M9", 37.166, 290.270],
+  ["M9", 40.966, 290.270],
+  ["M9", 44.766, 290.270],
+  ["M9", 29.566, 340.270],
+  ["M9", 33.366, 340.270],
+  ["M9", 37.166, 340.270],
+  ["M9", 40.966, 340.270],
+  ["M9", 44.766, 340.270],
+  ["M9", 29.566, 390.270],
+  ["M9", 33.366, 390.270],
+  ["M9", 37.166, 390.270],
+  ["M9", 40.966, 390.270],
+  ["M9", 44.766, 390.270],
+  ["M9", 29.566, 440.270],
+  ["M9", 33.366, 440.270],
+  ["M9", 37.166, 440.270],
+  ["M9", 40.966, 440.270],
+  ["M9", 44.766, 440.270],
+  ["M9", 29.566, 490.270],
+  ["M9", 33.366, 490.270],
+  ["M9", 37.166, 490.270],
+  ["M9", 40.966, 490.270],
+  ["M9", 44.766, 490.270],
+  ["M9", 29.566, 540.270],
+  ["M9", 33.366, 540.270],
+  ["M9", 37.166, 540.270],
+  ["M9", 40.966, 540.270],
+  ["M9", 44.766, 540.270],
+  ["M9", 29.566, 590.270],
+  ["M9", 33.366, 590.270],
+  ["M9", 37.166, 590.270],
+  ["M9", 40.966, 590.270],
+  ["M9", 44.766, 590.270],
+  ["M9", 29.566, 640.270],
+  ["M9", 33.366, 640.270],
+  ["M9", 37.166, 640.270],
+  ["M9", 40.966, 640.270],
+  ["M9", 44.766, 640.270],
+  ["M9", 29.566, 690.270],
+  ["M9", 33.366, 690.270],
+  ["M9", 37.166, 690.270],
+  ["M9", 40.966, 690.270],
+  ["M9", 44.766, 690.270],
+  ["M9", 29.566, 740.270],
+  ["M9", 33.366, 740.270],
+  ["M9", 37.166, 740.270],
+  ["M9", 40.966, 740.270],
+  ["M9", 44.766, 740.270],
+  ["M9", 29.566, 790.270],
+  ["M9", 33.366, 790.270],
+  ["M9", 37.166, 790.270],
+  ["M9", 40.966, 790.270],
+  ["M9", 44.766, 790.270],
+  ["M9", 29.566, 840.270],
+  ["M9", 33.366, 840.270],
+  ["M9", 37.166, 840.270],
+  ["M9", 40.966, 840.270],
+  ["M9", 44.766, 840.270],
+  ["M9", 29.566, 890.270],
+  ["M9", 33.366, 890.270],
+  ["M9", 37.166, 890.270],
+  ["M9", 40.966, 890.270],
+  ["M9", 44.766, 890.270],
+  ["M9", 29.566, 940.270],
+  ["M9", 33.366, 940.270],
+  ["M9", 37.166, 940.270],
+  ["M9", 40.966, 940.270],
+  ["M9", 44.766, 940.270],
+  ["M9", 29.566, 990.270],
+  ["M9", 33.366, 990.270],
+  ["M9", 37.166, 990.270],
+  ["M9", 40.966, 990.270],
+  ["M9", 44.766, 990.270],
+  ["M9", 29.566, 1040.270],
+  ["M9", 33.366, 1040.270],
+  ["M9", 37.166, 1040.270],
+  ["M9", 40.966, 1040.270],
+  ["M9", 44.766, 1040.270],
+  ["M9", 129.566, 40.270],
+  ["M9", 133.366, 40.270],
+  ["M9", 137.166, 40.270],
+  ["M9", 140.966, 40.270],
+  ["M9", 144.766, 40.270],
+  ["M9", 129.566, 90.270],
+  ["M9", 133.366, 90.270],
+  ["M9", 137.166, 90.270],
+  ["M9", 140.966, 90.270],
+  ["M9", 144.766, 90.270],
+  ["M9", 129.566, 140.270],
+  ["M9", 133.366, 140.270],
+  ["M9", 137.166, 140.270],
+  ["M9", 140.966, 140.270],
+  ["M9", 144.766, 140.270],
+  ["M9", 129.566, 190.270],
+  ["M9", 133.366, 190.270],
+  ["M9", 137.166, 190.270],
+  ["M9", 140.966, 190.270],
+  ["M9", 144.766, 190.270],
+  ["M9", 129.566, 240.270],
+  ["M9", 133.366, 240.270],
+  ["M9", 137.166, 240.270],
+  ["M9", 140.966, 240.270],
+  ["M9", 144.766, 240.270],
+  ["M9", 129.566, 290.270],
+  ["M9", 133.366, 290.270],
+  ["M9", 137.166, 290.270],
+  ["M9", 140.966, 290.270],
+  ["M9", 144.766, 290.270],
+  ["M9", 129.566, 340.270],
+  ["M9", 133.366, 340.270],
+  ["M9", 137.166, 340.270],
+  ["M9", 140.966, 340.270],
+  ["M9", 144.766, 340.270],
+  ["M9", 129.566, 390.270],
+  ["M9", 133.366, 390.270],
+  ["M9", 137.166, 390.270],
+  ["M9", 140.966, 390.270],
+  ["M9", 144.766, 390.270],
+  ["M9", 129.566, 440.270],
+  ["M9", 133.366, 440.270],
+  ["M9", 137.166, 440.270],
+  ["M9", 140.966, 440.270],
+  ["M9", 144.766, 440.270],
+  ["M9", 129.566, 490.270],
+  ["M9", 133.366, 490.270],
+  ["M9", 137.166, 490.270],
+  ["M9", 140.966, 490.270],
+  ["M9", 144.766, 490.270],
+  ["M9", 129.566, 540.270],
+  ["M9", 133.366, 540.270],
+  ["M9", 137.166, 540.270],
+  ["M9", 140.966, 540.270],
+  ["M9", 144.766, 540.270],
+  ["M9", 129.566, 590.270],
+  ["M9", 133.366, 590.270],
+  ["M9", 137.166, 590.270],
+  ["M9", 140.966, 590.270],
+  ["M9", 144.766, 590.270],
+  ["M9", 129.566, 640.270],
+  ["M9", 133.366, 640.270],
+  ["M9", 137.166, 640.270],
+  ["M9", 140.966, 640.270],
+  ["M9", 144.766, 640.270],
+  ["M9", 129.566, 690.270],
+  ["M9", 133.366, 690.270],
+  ["M9", 137.166, 690.270],
+  ["M9", 140.966, 690.270],
+  ["M9", 144.766, 690.270],
+  ["M9", 129.566, 740.270],
+  ["M9", 133.366, 740.270],
+  ["M9", 137.166, 740.270],
+  ["M9", 140.966, 740.270],
+  ["M9", 144.766, 740.270],
+  ["M9", 129.566, 790.270],
+  ["M9", 133.366, 790.270],
+  ["M9", 137.166, 790.270],
+  ["M9", 140.966, 790.270],
+  ["M9", 144.766, 790.270],
+  ["M9", 129.566, 840.270],
+  ["M9", 133.366, 840.270],
+  ["M9", 137.166, 840.270],
+  ["M9", 140.966, 840.270],
+  ["M9", 144.766, 840.270],
+  ["M9", 129.566, 890.270],
+  ["M9", 133.366, 890.270],
+  ["M9", 137.166, 890.270],
+  ["M9", 140.966, 890.270],
+  ["M9", 144.766, 890.270],
+  ["M9", 129.566, 940.270],
+  ["M9", 133.366, 940.270],
+  ["M9", 137.166, 940.270],
+  ["M9", 140.966, 940.270],
+  ["M9", 144.766, 940.270],
+  ["M9", 129.566, 990.270],
+  ["M9", 133.366, 990.270],
+  ["M9", 137.166, 990.270],
+  ["M9", 140.966, 990.270],
+  ["M9", 144.766, 990.270],
+  ["M9", 129.566, 1040.270],
+  ["M9", 133.366, 1040.270],
+  ["M9", 137.166, 1040.270],
+  ["M9", 140.966, 1040.270],
+  ["M9", 144.766, 1040.270],
+  ["M9", 229.566, 40.270],
+  ["M9", 233.366, 40.270],
+  ["M9", 237.166, 40.270],
+  ["M9", 240.966, 40.270],
+  ["M9", 244.766, 40.270],
+  ["M9", 229.566, 90.270],
+  ["M9", 233.366, 90.270],
+  ["M9", 237.166, 90.270],
+  ["M9", 240.966, 90.270],
+  ["M9", 244.766, 90.270],
+  ["M9", 229.566, 140.270],
+  ["M9", 233.366, 140.270],
+  ["M9", 237.166, 140.270],
+  ["M9", 240.966, 140.270],
+  ["M9", 244.766, 140.270],
+  ["M9", 229.566, 190.270],
+  ["M9", 233.366, 190.270],
+  ["M9", 237.166, 190.270],
+  ["M9", 240.966, 190.270],
+  ["M9", 244.766, 190.270],
+  ["M9", 229.566, 240.270],
+  ["M9", 233.366, 240.270],
+  ["M9", 237.166, 240.270],
+  ["M9", 240.966, 240.270],
+  ["M9", 244.766, 240.270],
+  ["M9", 229.566, 290.270],
+  ["M9", 233.366, 290.270],
+  ["M9", 237.166, 290.270],
+  ["M9", 240.966, 290.270],
+  ["M9", 244.766, 290.270],
+  ["M9", 229.566, 340.270],
+  ["M9", 233.366, 340.270],
+  ["M9", 237.166, 340.270],
+  ["M9", 240.966, 340.270],
+  ["M9", 244.766, 340.270],
+  ["M9", 229.566, 390.270],
+  ["M9", 233.366, 390.270],
+  ["M9", 237.166, 390.270],
+  ["M9", 240.966, 390.270],
+  ["M9", 244.766, 390.270],
+  ["M9", 229.566, 440.270],
+  ["M9", 233.366, 440.270],
+  ["M9", 237.166, 440.270],
+  ["M9", 240.966, 440.270],
+  ["M9", 244.766, 440.270],
+  ["M9", 229.566, 490.270],
+  ["M9", 233.366, 490.270],
+  ["M9", 237.166, 490.270],
+  ["M9", 240.966, 490.270],
+  ["M9", 244.766, 490.270],
+  ["M9", 229.566, 540.270],
+  ["M9", 233.366, 540.270],
+  ["M9", 237.166, 540.270],
+  ["M9", 240.966, 540.270],
+  ["M9", 244.766, 540.270],
+  ["M9", 229.566, 590.270],
+  ["M9", 233.366, 590.270],
+  ["M9", 237.166, 590.270],
+  ["M9", 240.966, 590.270],
+  ["M9", 244.766, 590.270],
+  ["M9", 229.566, 640.270],
+  ["M9", 233.366, 640.270],
+  ["M9", 237.166, 640.270],
+  ["M9", 240.966, 640.270],
+  ["M9", 244.766, 640.270],
+  ["M9", 229.566, 690.270],
+  ["M9", 233.366, 690.270],
+  ["M9", 237.166, 690.270],
+  ["M9", 240.966, 690.270],
+  ["M9", 244.766, 690.270],
+  ["M9", 229.566, 740.270],
+  ["M9", 233.366, 740.270],
+  ["M9", 237.166, 740.270],
+  ["M9", 240.966, 740.270],
+  ["M9", 244.766, 740.270],
+  ["M9", 229.566, 790.270],
+  ["M9", 233.366, 790.270],
+  ["M9", 237.166, 790.270],
+  ["M9", 240.966, 790.270],
+  ["M9", 244.766, 790.270],
+  ["M9", 229.566, 840.270],
+  ["M9", 233.366, 840.270],
+  ["M9", 237.166, 840.270],
+  ["M9", 240.966, 840.270],
+  ["M9", 244.766, 840.270],
+  ["M9", 229.566, 890.270],
+  ["M9", 233.366, 890.270],
+  ["M9", 237.166, 890.270],
+  ["M9", 240.966, 890.270],
+  ["M9", 244.766, 890.270],
+  ["M9", 229.566, 940.270],
+  ["M9", 233.366, 940.270],
+  ["M9", 237.166, 940.270],
+  ["M9", 240.966, 940.270],
+  ["M9", 244.766, 940.270],
+  ["M9", 229.566, 990.270],
+  ["M9", 233.366, 990.270],
+  ["M9", 237.166, 990.270],
+  ["M9", 240.966, 990.270],
+  ["M9", 244.766, 990.270],
+  ["M9", 229.566, 1040.270],
+  ["M9", 233.366, 1040.270],
+  ["M9", 237.166, 1040.270],
+  ["M9", 240.966, 1040.270],
+  ["M9", 244.766, 1040.270],
+  ["M9", 329.566, 40.270],
+  ["M9", 333.366, 40.270],
+  ["M9", 337.166, 40.270],
+  ["M9", 340.966, 40.270],
+  ["M9", 344.766, 40.270],
+  ["M9", 329.566, 90.270],
+  ["M9", 333.366, 90.270],
+  ["M9", 337.166, 90.270],
+  ["M9", 340.966, 90.270],
+  ["M9", 344.766, 90.270],
+  ["M9", 329.566, 140.270],
+  ["M9", 333.366, 140.270],
+  ["M9", 337.166, 140.270],
+  ["M9", 340.966, 140.270],
+  ["M9", 344.766, 140.270],
+  ["M9", 329.566, 190.270],
+  ["M9", 333.366, 190.270],
+  ["M9", 337.166, 190.270],
+  ["M9", 340.966, 190.270],
+  ["M9", 344.766, 190.270],
+  ["M9", 329.566, 240.270],
+  ["M9", 333.366, 240.270],
+  ["M9", 337.166, 240.270],
+  ["M9", 340.966, 240.270],
+  ["M9", 344.766, 240.270],
+  ["M9", 329.566, 290.270],
+  ["M9", 333.366, 290.270],
+  ["M9", 337.166, 290.270],
+  ["M9", 340.966, 290.270],
+  ["M9", 344.766, 290.270],
+  ["M9", 329.566, 340.270],
+  ["M9", 333.366, 340.270],
+  ["M9", 337.166, 340.270],
+  ["M9", 340.966, 340.270],
+  ["M9", 344.766, 340.270],
+  ["M9", 329.566, 390.270],
+  ["M9", 333.366, 390.270],
+  ["M9", 337.166, 390.270],
+  ["M9", 340.966, 390.270],
+  ["M9", 344.766, 390.270],
+  ["M9", 329.566, 440.270],
+  ["M9", 333.366, 440.270],
+  ["M9", 337.166, 440.270],
+  ["M9", 340.966, 440.270],
+  ["M9", 344.766, 440.270],
+  ["M9", 329.566, 490.270],
+  ["M9", 333.366, 490.270],
+  ["M9", 337.166, 490.270],
+  ["M9", 340.966, 490.270],
+  ["M9", 344.766, 490.270],
+  ["M9", 329.566, 540.270],
+  ["M9", 333.366, 540.270],
+  ["M9", 337.166, 540.270],
+  ["M9", 340.966, 540.270],
+  ["M9", 344.766, 540.270],
+  ["M9", 329.566, 590.270],
+  ["M9", 333.366, 590.270],
+  ["M9", 337.166, 590.270],
+  ["M9", 340.966, 590.270],
+  ["M9", 344.766, 590.270],
+  ["M9", 329.566, 640.270],
+  ["M9", 333.366, 640.270],
+  ["M9", 337.166, 640.270],
+  ["M9", 340.966, 640.270],
+  ["M9", 344.766, 640.270],
+  ["M9", 329.566, 690.270],
+  ["M9", 333.366, 690.270],
+  ["M9", 337.166, 690.270],
+  ["M9", 340.966, 690.270],
+  ["M9", 344.766, 690.270],
+  ["M9", 329.566, 740.270],
+  ["M9", 333.366, 740.270],
+  ["M9", 337.166, 740.270],
+  ["M9", 340.966, 740.270],
+  ["M9", 344.766, 740.270],
+  ["M9", 329.566, 790.270],
+  ["M9", 333.366, 790.270],
+  ["M9", 337.166, 790.270],
+  ["M9", 340.966, 790.270],
+  ["M9", 344.766, 790.270],
+  ["M9", 329.566, 840.270],
+  ["M9", 333.366, 840.270],
+  ["M9", 337.166, 840.270],
+  ["M9", 340.966, 840.270],
+  ["M9", 344.766, 840.270],
+  ["M9", 329.566, 890.270],
+  ["M9", 333.366, 890.270],
+  ["M9", 337.166, 890.270],
+  ["M9", 340.966, 890.270],
+  ["M9", 344.766, 890.270],
+  ["M9", 329.566, 940.270],
+  ["M9", 333.366, 940.270],
+  ["M9", 337.166, 940.270],
+  ["M9", 340.966, 940.270],
+  ["M9", 344.766, 940.270],
+  ["M9", 329.566, 990.270],
+  ["M9", 333.366, 990.270],
+  ["M9", 337.166, 990.270],
+  ["M9", 340.966, 990.270],
+  ["M9", 344.766, 990.270],
+  ["M9", 329.566, 1040.270],
+  ["M9", 333.366, 1040.270],
+  ["M9", 337.166, 1040.270],
+  ["M9", 340.966, 1040.270],
+  ["M9", 344.766, 1040.270],
 ]
 sources.VSS = [
-  ["M9", 81.166, 40.270],
-  ["M9", 85.166, 40.270],
-  ["M9", 89.166, 40.270],
-  ["M9", 93.166, 40.270],
-  ["M9", 81.166, 90.270],
-  ["M9", 85.166, 90.270],
-  ["M9", 89.166, 90.270],
-  ["M9", 93.166, 90.270],
-  ["M9", 81.166, 140.270],
-  ["M9", 85.166, 140.270],
-  ["M9", 89.166, 140.270],
-  ["M9", 93.166, 140.270],
-  ["M9", 81.166, 190.270],
-  ["M9", 85.166, 190.270],
-  ["M9", 89.166, 190.270],
-  ["M9", 93.166, 190.270],
-  ["M9", 81.166, 240.270],
-  ["M9", 85.166, 240.270],
-  ["M9", 89.166, 240.270],
-  ["M9", 93.166, 240.270],
-  ["M9", 81.166, 290.270],
-  ["M9", 85.166, 290.270],
-  ["M9", 89.166, 290.270],
-  ["M9", 93.166, 290.270],
-  ["M9", 81.166, 340.270],
-  ["M9", 85.166, 340.270],
-  ["M9", 89.166, 340.270],
-  ["M9", 93.166, 340.270],
-  ["M9", 81.166, 390.270],
-  ["M9", 85.166, 390.270],
-  ["M9", 89.166, 390.270],
-  ["M9", 93.166, 390.270],
-  ["M9", 81.166, 440.270],
-  ["M9", 85.166, 440.270],
-  ["M9", 89.166, 440.270],
-  ["M9", 93.166, 440.270],
-  ["M9", 81.166, 490.270],
-  ["M9", 85.166, 490.270],
-  ["M9", 89.166, 490.270],
-  ["M9", 93.166, 490.270],
-  ["M9", 81.166, 540.270],
-  ["M9", 85.166, 540.270],
-  ["M9", 89.166, 540.270],
-  ["M9", 93.166, 540.270],
-  ["M9", 81.166, 590.270],
-  ["M9", 85.166, 590.270],
-  ["M9", 89.166, 590.270],
-  ["M9", 93.166, 590.270],
-  ["M9", 81.166, 640.270],
-  ["M9", 85.166, 640.270],
-  ["M9", 89.166, 640.270],
-  ["M9", 93.166, 640.270],
-  ["M9", 81.166, 690.270],
-  ["M9", 85.166, 690.270],
-  ["M9", 89.166, 690.270],
-  ["M9", 93.166, 690.270],
-  ["M9", 81.166, 740.270],
-  ["M9", 85.166, 740.270],
-  ["M9", 89.166, 740.270],
-  ["M9", 93.166, 740.270],
-  ["M9", 81.166, 790.270],
-  ["M9", 85.166, 790.270],
-  ["M9", 89.166, 790.270],
-  ["M9", 93.166, 790.270],
-  ["M9", 81.166, 840.270],
-  ["M9", 85.166, 840.270],
-  ["M9", 89.166, 840.270],
-  ["M9", 93.166, 840.270],
-  ["M9", 81.166, 890.270],
-  ["M9", 85.166, 890.270],
-  ["M9", 89.166, 890.270],
-  ["M9", 93.166, 890.270],
-  ["M9", 81.166, 940.270],
-  ["M9", 85.166, 940.270],
-  ["M9", 89.166, 940.270],
-  ["M9", 93.166, 940.270],
-  ["M9", 81.166, 990.270],
-  ["M9", 85.166, 990.270],
-  ["M9", 89.166, 990.270],
-  ["M9", 93.166, 990.270],
-  ["M9", 81.166, 1040.270],
-  ["M9", 85.166, 1040.270],
-  ["M9", 89.166, 1040.270],
-  ["M9", 93.166, 1040.270],
-  ["M9", 181.166, 40.270],
-  ["M9", 185.166, 40.270],
-  ["M9", 189.166, 40.270],
-  ["M9", 193.166, 40.270],
-  ["M9", 181.166, 90.270],
-  ["M9", 185.166, 90.270],
-  ["M9", 189.166, 90.270],
-  ["M9", 193.166, 90.270],
-  ["M9", 181.166, 140.270],
-  ["M9", 185.166, 140.270],
-  ["M9", 189.166, 140.270],
-  ["M9", 193.166, 140.270],
-  ["M9", 181.166, 190.270],
-  ["M9", 185.166, 190.270],
-  ["M9", 189.166, 190.270],
-  ["M9", 193.166, 190.270],
-  ["M9", 181.166, 240.270],
-  ["M9", 185.166, 240.270],
-  ["M9", 189.166, 240.270],
-  ["M9", 193.166, 240.270],
-  ["M9", 181.166, 290.270],
-  ["M9", 185.166, 290.270],
-  ["M9", 189.166, 290.270],
-  ["M9", 193.166, 290.270],
-  ["M9", 181.166, 340.270],
-  ["M9", 185.166, 340.270],
-  ["M9", 189.166, 340.270],
-  ["M9", 193.166, 340.270],
-  ["M9", 181.166, 390.270],
-  ["M9", 185.166, 390.270],
-  ["M9", 189.166, 390.270],
-  ["M9", 193.166, 390.270],
-  ["M9", 181.166, 440.270],
-  ["M9", 185.166, 440.270],
-  ["M9", 189.166, 440.270],
-  ["M9", 193.166, 440.270],
-  ["M9", 181.166, 490.270],
-  ["M9", 185.166, 490.270],
-  ["M9", 189.166, 490.270],
-  ["M9", 193.166, 490.270],
-  ["M9", 181.166, 540.270],
-  ["M9", 185.166, 540.270],
-  ["M9", 189.166, 540.270],
-  ["M9", 193.166, 540.270],
-  ["M9", 181.166, 590.270],
-  ["M9", 185.166, 590.270],
-  ["M9", 189.166, 590.270],
-  ["M9", 193.166, 590.270],
-  ["M9", 181.166, 640.270],
-  ["M9", 185.166, 640.270],
-  ["M9", 189.166, 640.270],
-  ["M9", 193.166, 640.270],
-  ["M9", 181.166, 690.270],
-  ["M9", 185.166, 690.270],
-  ["M9", 189.166, 690.270],
-  ["M9", 193.166, 690.270],
-  ["M9", 181.166, 740.270],
-  ["M9", 185.166, 740.270],
-  ["M9", 189.166, 740.270],
-  ["M9", 193.166, 740.270],
-  ["M9", 181.166, 790.270],
-  ["M9", 185.166, 790.270],
-  ["M9", 189.166, 790.270],
-  ["M9", 193.166, 790.270],
-  ["M9", 181.166, 840.270],
-  ["M9", 185.166, 840.270],
-  ["M9", 189.166, 840.270],
-  ["M9", 193.166, 840.270],
-  ["M9", 181.166, 890.270],
-  ["M9", 185.166, 890.270],
-  ["M9", 189.166, 890.270],
-  ["M9", 193.166, 890.270],
-  ["M9", 181.166, 940.270],
-  ["M9", 185.166, 940.270],
-  ["M9", 189.166, 940.270],
-  ["M9", 193.166, 940.270],
-  ["M9", 181.166, 990.270],
-  ["M9", 185.166, 990.270],
-  ["M9", 189.166, 990.270],
-  ["M9", 193.166, 990.270],
-  ["M9", 181.166, 1040.270],
-  ["M9", 185.166, 1040.270],
-  ["M9", 189.166, 1040.270],
-  ["M9", 193.166, 1040.270],
-  ["M9", 281.166, 40.270],
-  ["M9", 285.166, 40.270],
-  ["M9", 289.166, 40.270],
-  ["M9", 293.166, 40.270],
-  ["M9", 281.166, 90.270],
-  ["M9", 285.166, 90.270],
-  ["M9", 289.166, 90.270],
-  ["M9", 293.166, 90.270],
-  ["M9", 281.166, 140.270],
-  ["M9", 285.166, 140.270],
-  ["M9", 289.166, 140.270],
-  ["M9", 293.166, 140.270],
-  ["M9", 281.166, 190.270],
-  ["M9", 285.166, 190.270],
-  ["M9", 289.166, 190.270],
-  ["M9", 293.166, 190.270],
-  ["M9", 281.166, 240.270],
-  ["M9", 285.166, 240.270],
-  ["M9", 289.166, 240.270],
-  ["M9", 293.166, 240.270],
-  ["M9", 281.166, 290.270],
-  ["M9", 285.166, 290.270],
-  ["M9", 289.166, 290.270],
-  ["M9", 293.166, 290.270],
-  ["M9", 281.166, 340.270],
-  ["M9", 285.166, 340.270],
-  ["M9", 289.166, 340.270],
-  ["M9", 293.166, 340.270],
-  ["M9", 281.166, 390.270],
-  ["M9", 285.166, 390.270],
-  ["M9", 289.166, 390.270],
-  ["M9", 293.166, 390.270],
-  ["M9", 281.166, 440.270],
-  ["M9", 285.166, 440.270],
-  ["M9", 289.166, 440.270],
-  ["M9", 293.166, 440.270],
-  ["M9", 281.166, 490.270],
-  ["M9", 285.166, 490.270],
-  ["M9", 289.166, 490.270],
-  ["M9", 293.166, 490.270],
-  ["M9", 281.166, 540.270],
-  ["M9", 285.166, 540.270],
-  ["M9", 289.166, 540.270],
-  ["M9", 293.166, 540.270],
-  ["M9", 281.166, 590.270],
-  ["M9", 285.166, 590.270],
-  ["M9", 289.166, 590.270],
-  ["M9", 293.166, 590.270],
-  ["M9", 281.166, 640.270],
-  ["M9", 285.166, 640.270],
-  ["M9", 289.166, 640.270],
-  ["M9", 293.166, 640.270],
-  ["M9", 281.166, 690.270],
-  ["M9", 285.166, 690.270],
-  ["M9", 289.166, 690.270],
-  ["M9", 293.166, 690.270],
-  ["M9", 281.166, 740.270],
-  ["M9", 285.166, 740.270],
-  ["M9", 289.166, 740.270],
-  ["M9", 293.166, 740.270],
-  ["M9", 281.166, 790.270],
-  ["M9", 285.166, 790.270],
-  ["M9", 289.166, 790.270],
-  ["M9", 293.166, 790.270],
-  ["M9", 281.166, 840.270],
-  ["M9", 285.166, 840.270],
-  ["M9", 289.166, 840.270],
-  ["M9", 293.166, 840.270],
-  ["M9", 281.166, 890.270],
-  ["M9", 285.166, 890.270],
-  ["M9", 289.166, 890.270],
-  ["M9", 293.166, 890.270],
-  ["M9", 281.166, 940.270],
-  ["M9", 285.166, 940.270],
-  ["M9", 289.166, 940.270],
-  ["M9", 293.166, 940.270],
-  ["M9", 281.166, 990.270],
-  ["M9", 285.166, 990.270],
-  ["M9", 289.166, 990.270],
-  ["M9", 293.166, 990.270],
-  ["M9", 281.166, 1040.270],
-  ["M9", 285.166, 1040.270],
-  ["M9", 289.166, 1040.270],
-  ["M9", 293.166, 1040.270],
-  ["M9", 381.166, 40.270],
-  ["M9", 385.166, 40.270],
-  ["M9", 389.166, 40.270],
-  ["M9", 393.166, 40.270],
-  ["M9", 381.166, 90.270],
-  ["M9", 385.166, 90.270],
-  ["M9", 389.166, 90.270],
-  ["M9", 393.166, 90.270],
-  ["M9", 381.166, 140.270],
-  ["M9", 385.166, 140.270],
-  ["M9", 389.166, 140.270],
-  ["M9", 393.166, 140.270],
-  ["M9", 381.166, 190.270],
-  ["M9", 385.166, 190.270],
-  ["M9", 389.166, 190.270],
-  ["M9", 393.166, 190.270],
-  ["M9", 381.166, 240.270],
-  ["M9", 385.166, 240.270],
-  ["M9", 389.166, 240.270],
-  ["M9", 393.166, 240.270],
-  ["M9", 381.166, 290.270],
-  ["M9", 385.166, 290.270],
-  ["M9", 389.166, 290.270],
-  ["M9", 393.166, 290.270],
-  ["M9", 381.166, 340.270],
-  ["M9", 385.166, 340.270],
-  ["M9", 389.166, 340.270],
-  ["M9", 393.166, 340.270],
-  ["M9", 381.166, 390.270],
-  ["M9", 385.166, 390.270],
-  ["M9", 389.166, 390.270],
-  ["M9", 393.166, 390.270],
-  ["M9", 381.166, 440.270],
-  ["M9", 385.166, 440.270],
-  ["M9", 389.166, 440.270],
-  ["M9", 393.166, 440.270],
-  ["M9", 381.166, 490.270],
-  ["M9", 385.166, 490.270],
-  ["M9", 389.166, 490.270],
-  ["M9", 393.166, 490.270],
-  ["M9", 381.166, 540.270],
-  ["M9", 385.166, 540.270],
-  ["M9", 389.166, 540.270],
-  ["M9", 393.166, 540.270],
-  ["M9", 381.166, 590.270],
-  ["M9", 385.166, 590.270],
-  ["M9", 389.166, 590.270],
-  ["M9", 393.166, 590.270],
-  ["M9", 381.166, 640.270],
-  ["M9", 385.166, 640.270],
-  ["M9", 389.166, 640.270],
-  ["M9", 393.166, 640.270],
-  ["M9", 381.166, 690.270],
-  ["M9", 385.166, 690.270],
-  ["M9", 389.166, 690.270],
-  ["M9", 393.166, 690.270],
-  ["M9", 381.166, 740.270],
-  ["M9", 385.166, 740.270],
-  ["M9", 389.166, 740.270],
-  ["M9", 393.166, 740.270],
-  ["M9", 381.166, 790.270],
-  ["M9", 385.166, 790.270],
-  ["M9", 389.166, 790.270],
-  ["M9", 393.166, 790.270],
-  ["M9", 381.166, 840.270],
-  ["M9", 385.166, 840.270],
-  ["M9", 389.166, 840.270],
-  ["M9", 393.166, 840.270],
-  ["M9", 381.166, 890.270],
-  ["M9", 385.166, 890.270],
-  ["M9", 389.166, 890.270],
-  ["M9", 393.166, 890.270],
-  ["M9", 381.166, 940.270],
-  ["M9", 385.166, 940.270],
-  ["M9", 389.166, 940.270],
-  ["M9", 393.166, 940.270],
-  ["M9", 381.166, 990.270],
-  ["M9", 385.166, 990.270],
-  ["M9", 389.166, 990.270],
-  ["M9", 393.166, 990.270],
-  ["M9", 381.166, 1040.270],
-  ["M9", 385.166, 1040.270],
-  ["M9", 389.166, 1040.270],
-  ["M9", 393.166, 1040.270],
+  ["M9", 79.566, 40.270],
+  ["M9", 83.366, 40.270],
+  ["M9", 87.166, 40.270],
+  ["M9", 90.966, 40.270],
+  ["M9", 94.766, 40.270],
+  ["M9", 79.566, 90.270],
+  ["M9", 83.366, 90.270],
+  ["M9", 87.166, 90.270],
+  ["M9", 90.966, 90.270],
+  ["M9", 94.766, 90.270],
+  ["M9", 79.566, 140.270],
+  ["M9", 83.366, 140.270],
+  ["M9", 87.166, 140.270],
+  ["M9", 90.966, 140.270],
+  ["M9", 94.766, 140.270],
+  ["M9", 79.566, 190.270],
+  ["M9", 83.366, 190.270],
+  ["M9", 87.166, 190.270],
+  ["M9", 90.966, 190.270],
+  ["M9", 94.766, 190.270],
+  ["M9", 79.566, 240.270],
+  ["M9", 83.366, 240.270],
+  ["M9", 87.166, 240.270],
+  ["M9", 90.966, 240.270],
+  ["M9", 94.766, 240.270],
+  ["M9", 79.566, 290.270],
+  ["M9", 83.366, 290.270],
+  ["M9", 87.166, 290.270],
+  ["M9", 90.966, 290.270],
+  ["M9", 94.766, 290.270],
+  ["M9", 79.566, 340.270],
+  ["M9", 83.366, 340.270],
+  ["M9", 87.166, 340.270],
+  ["M9", 90.966, 340.270],
+  ["M9", 94.766, 340.270],
+  ["M9", 79.566, 390.270],
+  ["M9", 83.366, 390.270],
+  ["M9", 87.166, 390.270],
+  ["M9", 90.966, 390.270],
+  ["M9", 94.766, 390.270],
+  ["M9", 79.566, 440.270],
+  ["M9", 83.366, 440.270],
+  ["M9", 87.166, 440.270],
+  ["M9", 90.966, 440.270],
+  ["M9", 94.766, 440.270],
+  ["M9", 79.566, 490.270],
+  ["M9", 83.366, 490.270],
+  ["M9", 87.166, 490.270],
+  ["M9", 90.966, 490.270],
+  ["M9", 94.766, 490.270],
+  ["M9", 79.566, 540.270],
+  ["M9", 83.366, 540.270],
+  ["M9", 87.166, 540.270],
+  ["M9", 90.966, 540.270],
+  ["M9", 94.766, 540.270],
+  ["M9", 79.566, 590.270],
+  ["M9", 83.366, 590.270],
+  ["M9", 87.166, 590.270],
+  ["M9", 90.966, 590.270],
+  ["M9", 94.766, 590.270],
+  ["M9", 79.566, 640.270],
+  ["M9", 83.366, 640.270],
+  ["M9", 87.166, 640.270],
+  ["M9", 90.966, 640.270],
+  ["M9", 94.766, 640.270],
+  ["M9", 79.566, 690.270],
+  ["M9", 83.366, 690.270],
+  ["M9", 87.166, 690.270],
+  ["M9", 90.966, 690.270],
+  ["M9", 94.766, 690.270],
+  ["M9", 79.566, 740.270],
+  ["M9", 83.366, 740.270],
+  ["M9", 87.166, 740.270],
+  ["M9", 90.966, 740.270],
+  ["M9", 94.766, 740.270],
+  ["M9", 79.566, 790.270],
+  ["M9", 83.366, 790.270],
+  ["M9", 87.166, 790.270],
+  ["M9", 90.966, 790.270],
+  ["M9", 94.766, 790.270],
+  ["M9", 79.566, 840.270],
+  ["M9", 83.366, 840.270],
+  ["M9", 87.166, 840.270],
+  ["M9", 90.966, 840.270],
+  ["M9", 94.766, 840.270],
+  ["M9", 79.566, 890.270],
+  ["M9", 83.366, 890.270],
+  ["M9", 87.166, 890.270],
+  ["M9", 90.966, 890.270],
+  ["M9", 94.766, 890.270],
+  ["M9", 79.566, 940.270],
+  ["M9", 83.366, 940.270],
+  ["M9", 87.166, 940.270],
+  ["M9", 90.966, 940.270],
+  ["M9", 94.766, 940.270],
+  ["M9", 79.566, 990.270],
+  ["M9", 83.366, 990.270],
+  ["M9", 87.166, 990.270],
+  ["M9", 90.966, 990.270],
+  ["M9", 94.766, 990.270],
+  ["M9", 79.566, 1040.270],
+  ["M9", 83.366, 1040.270],
+  ["M9", 87.166, 1040.270],
+  ["M9", 90.966, 1040.270],
+  ["M9", 94.766, 1040.270],
+  ["M9", 179.566, 40.270],
+  ["M9", 183.366, 40.270],
+  ["M9", 187.166, 40.270],
+  ["M9", 190.966, 40.270],
+  ["M9", 194.766, 40.270],
+  ["M9", 179.566, 90.270],
+  ["M9", 183.366, 90.270],
+  ["M9", 187.166, 90.270],
+  ["M9", 190.966, 90.270],
+  ["M9", 194.766, 90.270],
+  ["M9", 179.566, 140.270],
+  ["M9", 183.366, 140.270],
+  ["M9", 187.166, 140.270],
+  ["M9", 190.966, 140.270],
+  ["M9", 194.766, 140.270],
+  ["M9", 179.566, 190.270],
+  ["M9", 183.366, 190.270],
+  ["M9", 187.166, 190.270],
+  ["M9", 190.966, 190.270],
+  ["M9", 194.766, 190.270],
+  ["M9", 179.566, 240.270],
+  ["M9", 183.366, 240.270],
+  ["M9", 187.166, 240.270],
+  ["M9", 190.966, 240.270],
+  ["M9", 194.766, 240.270],
+  ["M9", 179.566, 290.270],
+  ["M9", 183.366, 290.270],
+  ["M9", 187.166, 290.270],
+  ["M9", 190.966, 290.270],
+  ["M9", 194.766, 290.270],
+  ["M9", 179.566, 340.270],
+  ["M9", 183.366, 340.270],
+  ["M9", 187.166, 340.270],
+  ["M9", 190.966, 340.270],
+  ["M9", 194.766, 340.270],
+  ["M9", 179.566, 390.270],
+  ["M9", 183.366, 390.270],
+  ["M9", 187.166, 390.270],
+  ["M9", 190.966, 390.270],
+  ["M9", 194.766, 390.270],
+  ["M9", 179.566, 440.270],
+  ["M9", 183.366, 440.270],
+  ["M9", 187.166, 440.270],
+  ["M9", 190.966, 440.270],
+  ["M9", 194.766, 440.270],
+  ["M9", 179.566, 490.270],
+  ["M9", 183.366, 490.270],
+  ["M9", 187.166, 490.270],
+  ["M9", 190.966, 490.270],
+  ["M9", 194.766, 490.270],
+  ["M9", 179.566, 540.270],
+  ["M9", 183.366, 540.270],
+  ["M9", 187.166, 540.270],
+  ["M9", 190.966, 540.270],
+  ["M9", 194.766, 540.270],
+  ["M9", 179.566, 590.270],
+  ["M9", 183.366, 590.270],
+  ["M9", 187.166, 590.270],
+  ["M9", 190.966, 590.270],
+  ["M9", 194.766, 590.270],
+  ["M9", 179.566, 640.270],
+  ["M9", 183.366, 640.270],
+  ["M9", 187.166, 640.270],
+  ["M9", 190.966, 640.270],
+  ["M9", 194.766, 640.270],
+  ["M9", 179.566, 690.270],
+  ["M9", 183.366, 690.270],
+  ["M9", 187.166, 690.270],
+  ["M9", 190.966, 690.270],
+  ["M9", 194.766, 690.270],
+  ["M9", 179.566, 740.270],
+  ["M9", 183.366, 740.270],
+  ["M9", 187.166, 740.270],
+  ["M9", 190.966, 740.270],
+  ["M9", 194.766, 740.270],
+  ["M9", 179.566, 790.270],
+  ["M9", 183.366, 790.270],
+  ["M9", 187.166, 790.270],
+  ["M9", 190.966, 790.270],
+  ["M9", 194.766, 790.270],
+  ["M9", 179.566, 840.270],
+  ["M9", 183.366, 840.270],
+  ["M9", 187.166, 840.270],
+  ["M9", 190.966, 840.270],
+  ["M9", 194.766, 840.270],
+  ["M9", 179.566, 890.270],
+  ["M9", 183.366, 890.270],
+  ["M9", 187.166, 890.270],
+  ["M9", 190.966, 890.270],
+  ["M9", 194.766, 890.270],
+  ["M9", 179.566, 940.270],
+  ["M9", 183.366, 940.270],
+  ["M9", 187.166, 940.270],
+  ["M9", 190.966, 940.270],
+  ["M9", 194.766, 940.270],
+  ["M9", 179.566, 990.270],
+  ["M9", 183.366, 990.270],
+  ["M9", 187.166, 990.270],
+  ["M9", 190.966, 990.270],
+  ["M9", 194.766, 990.270],
+  ["M9", 179.566, 1040.270],
+  ["M9", 183.366, 1040.270],
+  ["M9", 187.166, 1040.270],
+  ["M9", 190.966, 1040.270],
+  ["M9", 194.766, 1040.270],
+  ["M9", 279.566, 40.270],
+  ["M9", 283.366, 40.270],
+  ["M9", 287.166, 40.270],
+  ["M9", 290.966, 40.270],
+  ["M9", 294.766, 40.270],
+  ["M9", 279.566, 90.270],
+  ["M9", 283.366, 90.270],
+  ["M9", 287.166, 90.270],
+  ["M9", 290.966, 90.270],
+  ["M9", 294.766, 90.270],
+  ["M9", 279.566, 140.270],
+  ["M9", 283.366, 140.270],
+  ["M9", 287.166, 140.270],
+  ["M9", 290.966, 140.270],
+  ["M9", 294.766, 140.270],
+  ["M9", 279.566, 190.270],
+  ["M9", 283.366, 190.270],
+  ["M9", 287.166, 190.270],
+  ["M9", 290.966, 190.270],
+  ["M9", 294.766, 190.270],
+  ["M9", 279.566, 240.270],
+  ["M9", 283.366, 240.270],
+  ["M9", 287.166, 240.270],
+  ["M9", 290.966, 240.270],
+  ["M9", 294.766, 240.270],
+  ["M9", 279.566, 290.270],
+  ["M9", 283.366, 290.270],
+  ["M9", 287.166, 290.270],
+  ["M9", 290.966, 290.270],
+  ["M9", 294.766, 290.270],
+  ["M9", 279.566, 340.270],
+  ["M9", 283.366, 340.270],
+  ["M9", 287.166, 340.270],
+  ["M9", 290.966, 340.270],
+  ["M9", 294.766, 340.270],
+  ["M9", 279.566, 390.270],
+  ["M9", 283.366, 390.270],
+  ["M9", 287.166, 390.270],
+  ["M9", 290.966, 390.270],
+  ["M9", 294.766, 390.270],
+  ["M9", 279.566, 440.270],
+  ["M9", 283.366, 440.270],
+  ["M9", 287.166, 440.270],
+  ["M9", 290.966, 440.270],
+  ["M9", 294.766, 440.270],
+  ["M9", 279.566, 490.270],
+  ["M9", 283.366, 490.270],
+  ["M9", 287.166, 490.270],
+  ["M9", 290.966, 490.270],
+  ["M9", 294.766, 490.270],
+  ["M9", 279.566, 540.270],
+  ["M9", 283.366, 540.270],
+  ["M9", 287.166, 540.270],
+  ["M9", 290.966, 540.270],
+  ["M9", 294.766, 540.270],
+  ["M9", 279.566, 590.270],
+  ["M9", 283.366, 590.270],
+  ["M9", 287.166, 590.270],
+  ["M9", 290.966, 590.270],
+  ["M9", 294.766, 590.270],
+  ["M9", 279.566, 640.270],
+  ["M9", 283.366, 640.270],
+  ["M9", 287.166, 640.270],
+  ["M9", 290.966, 640.270],
+  ["M9", 294.766, 640.270],
+  ["M9", 279.566, 690.270],
+  ["M9", 283.366, 690.270],
+  ["M9", 287.166, 690.270],
+  ["M9", 290.966, 690.270],
+  ["M9", 294.766, 690.270],
+  ["M9", 279.566, 740.270],
+  ["M9", 283.366, 740.270],
+  ["M9", 287.166, 740.270],
+  ["M9", 290.966, 740.270],
+  ["M9", 294.766, 740.270],
+  ["M9", 279.566, 790.270],
+  ["M9", 283.366, 790.270],
+  ["M9", 287.166, 790.270],
+  ["M9", 290.966, 790.270],
+  ["M9", 294.766, 790.270],
+  ["M9", 279.566, 840.270],
+  ["M9", 283.366, 840.270],
+  ["M9", 287.166, 840.270],
+  ["M9", 290.966, 840.270],
+  ["M9", 294.766, 840.270],
+  ["M9", 279.566, 890.270],
+  ["M9", 283.366, 890.270],
+  ["M9", 287.166, 890.270],
+  ["M9", 290.966, 890.270],
+  ["M9", 294.766, 890.270],
+  ["M9", 279.566, 940.270],
+  ["M9", 283.366, 940.270],
+  ["M9", 287.166, 940.270],
+  ["M9", 290.966, 940.270],
+  ["M9", 294.766, 940.270],
+  ["M9", 279.566, 990.270],
+  ["M9", 283.366, 990.270],
+  ["M9", 287.166, 990.270],
+  ["M9", 290.966, 990.270],
+  ["M9", 294.766, 990.270],
+  ["M9", 279.566, 1040.270],
+  ["M9", 283.366, 1040.270],
+  ["M9", 287.166, 1040.270],
+  ["M9", 290.966, 1040.270],
+  ["M9", 294.766, 1040.270],
+  ["M9", 379.566, 40.270],
+  ["M9", 383.366, 40.270],
+  ["M9", 387.166, 40.270],
+  ["M9", 390.966, 40.270],
+  ["M9", 394.766, 40.270],
+  ["M9", 379.566, 90.270],
+  ["M9", 383.366, 90.270],
+  ["M9", 387.166, 90.270],
+  ["M9", 390.966, 90.270],
+  ["M9", 394.766, 90.270],
+  ["M9", 379.566, 140.270],
+  ["M9", 383.366, 140.270],
+  ["M9", 387.166, 140.270],
+  ["M9", 390.966, 140.270],
+  ["M9", 394.766, 140.270],
+  ["M9", 379.566, 190.270],
+  ["M9", 383.366, 190.270],
+  ["M9", 387.166, 190.270],
+  ["M9", 390.966, 190.270],
+  ["M9", 394.766, 190.270],
+  ["M9", 379.566, 240.270],
+  ["M9", 383.366, 240.270],
+  ["M9", 387.166, 240.270],
+  ["M9", 390.966, 240.270],
+  ["M9", 394.766, 240.270],
+  ["M9", 379.566, 290.270],
+  ["M9", 383.366, 290.270],
+  ["M9", 387.166, 290.270],
+  ["M9", 390.966, 290.270],
+  ["M9", 394.766, 290.270],
+  ["M9", 379.566, 340.270],
+  ["M9", 383.366, 340.270],
+  ["M9", 387.166, 340.270],
+  ["M9", 390.966, 340.270],
+  ["M9", 394.766, 340.270],
+  ["M9", 379.566, 390.270],
+  ["M9", 383.366, 390.270],
+  ["M9", 387.166, 390.270],
+  ["M9", 390.966, 390.270],
+  ["M9", 394.766, 390.270],
+  ["M9", 379.566, 440.270],
+  ["M9", 383.366, 440.270],
+  ["M9", 387.166, 440.270],
+  ["M9", 390.966, 440.270],
+  ["M9", 394.766, 440.270],
+  ["M9", 379.566, 490.270],
+  ["M9", 383.366, 490.270],
+  ["M9", 387.166, 490.270],
+  ["M9", 390.966, 490.270],
+  ["M9", 394.766, 490.270],
+  ["M9", 379.566, 540.270],
+  ["M9", 383.366, 540.270],
+  ["M9", 387.166, 540.270],
+  ["M9", 390.966, 540.270],
+  ["M9", 394.766, 540.270],
+  ["M9", 379.566, 590.270],
+  ["M9", 383.366, 590.270],
+  ["M9", 387.166, 590.270],
+  ["M9", 390.966, 590.270],
+  ["M9", 394.766, 590.270],
+  ["M9", 379.566, 640.270],
+  ["M9", 383.366, 640.270],
+  ["M9", 387.166, 640.270],
+  ["M9", 390.966, 640.270],
+  ["M9", 394.766, 640.270],
+  ["M9", 379.566, 690.270],
+  ["M9", 383.366, 690.270],
+  ["M9", 387.166, 690.270],
+  ["M9", 390.966, 690.270],
+  ["M9", 394.766, 690.270],
+  ["M9", 379.566, 740.270],
+  ["M9", 383.366, 740.270],
+  ["M9", 387.166, 740.270],
+  ["M9", 390.966, 740.270],
+  ["M9", 394.766, 740.270],
+  ["M9", 379.566, 790.270],
+  ["M9", 383.366, 790.270],
+  ["M9", 387.166, 790.270],
+  ["M9", 390.966, 790.270],
+  ["M9", 394.766, 790.270],
+  ["M9", 379.566, 840.270],
+  ["M9", 383.366, 840.270],
+  ["M9", 387.166, 840.270],
+  ["M9", 390.966, 840.270],
+  ["M9", 394.766, 840.270],
+  ["M9", 379.566, 890.270],
+  ["M9", 383.366, 890.270],
+  ["M9", 387.166, 890.270],
+  ["M9", 390.966, 890.270],
+  ["M9", 394.766, 890.270],
+  ["M9", 379.566, 940.270],
+  ["M9", 383.366, 940.270],
+  ["M9", 387.166, 940.270],
+  ["M9", 390.966, 940.270],
+  ["M9", 394.766, 940.270],
+  ["M9", 379.566, 990.270],
+  ["M9", 383.366, 990.270],
+  ["M9", 387.166, 990.270],
+  ["M9", 390.966, 990.270],
+  ["M9", 394.766, 990.270],
+  ["M9", 379.566, 1040.270],
+  ["M9", 383.366, 1040.270],
+  ["M9", 387.166, 1040.270],
+  ["M9", 390.966, 1040.270],
+  ["M9", 394.766, 1040.270],
 ]
 # End of bump feed points
 

@@ -52,12 +52,17 @@ add_pdn_connect -grid cluster -layers {M2 M5}
 add_pdn_connect -grid cluster -layers {M5 M6}
 
 # Upper straps
-# M7 to M9 carry power alone and cover the whole cluster. Each bump column lands on four 1.6 um M9 straps of its
-# net, 4 um apart, so that the bump's current enters over most of its pad.
-add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# M7 to M9 carry power alone and cover the whole cluster. A slice's current crosses up to 50 um from the bump
+# columns to reach it, and M8 is the only upper layer that runs that way, so M8 takes its widest wire (2 um) at
+# its wide-wire spacing. M7 pairs stand every 2.7 um, so that twice as many M7 straps land on each slice pin.
+add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid cluster -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+
+# Bump landing
+# Each bump column lands on five 1.6 um M9 straps of its net, 3.8 um apart, which fill its 16 um pad. The grid
+# builder drops straps of one net that stand closer than about 2.2 um apart, without a message.
 # Stripe offsets count from the core's west edge to the strap's centre.
-foreach strap {-6.0 -2.0 2.0 6.0} {
+foreach strap {-7.6 -3.8 0.0 3.8 7.6} {
   set offset [expr {$first_column + $strap - $core_west}]
   add_pdn_stripe -grid cluster -layer M9 -width 1.6 -pitch [expr {2 * $bump_pitch}] -offset $offset -nets VDD
   add_pdn_stripe -grid cluster -layer M9 -width 1.6 -pitch [expr {2 * $bump_pitch}] \
