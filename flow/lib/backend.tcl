@@ -253,3 +253,51 @@ proc split_far_clock_loads {reach cell} {
   }
   return $added
 }
+
+# Middle of the early and late arrival of a rising clock edge at a pin, at one corner
+proc middle_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc clock_driver_location {pin} {
+  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+  set driver [net_driver $net]
+  lassign [$driver getLocation] x y
+  set dbu [[ord::get_db_block] getDefUnits]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# Puts in front of a clock pin the buffer among cells that brings the middle of the pin's arrival at SS
+# closest to target, and returns it. Where none comes closer than the pin stands, it leaves the pin as it
+# was and returns nothing.
+proc delay_clock_pin {pin target cells} {
+  set gap [expr {abs([middle_arrival $pin slow] - $target)}]
+  set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -location [clock_driver_location $pin] \
+    -buffer_name clock_delay -net_name clock_delay]
+  if {$buffer eq ""} {
+    error "no buffer put in front of [get_full_name $pin]"
+  }
+  set best ""
+  foreach cell $cells {
+    replace_cell $buffer $cell
+    estimate_parasitics -placement
+    set trial [expr {abs([middle_arrival $pin slow] - $target)}]
+    if {$trial < $gap} {
+      set gap $trial
+      set best $cell
+    }
+  }
+  if {$best eq ""} {
+    remove_buffers $buffer
+    estimate_parasitics -placement
+    return ""
+  }
+  replace_cell $buffer $best
+  estimate_parasitics -placement
+  set_dont_touch $buffer
+  return $buffer
+}

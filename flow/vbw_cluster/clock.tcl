@@ -20,44 +20,40 @@ set db_block [ord::get_db_block]
 set report [open $reports/$stage.txt a]
 
 # Slice insertion delay
-# The slice's slow view gives the delay from its clock pin to its registers as max_clock_tree_path, a table
-# over the pin's slew. The first entry stands for the sharp edges that the tree aims at.
+# The slice's slow view gives the clock paths from its pin to its earliest and latest registers
+# (min_clock_tree_path, max_clock_tree_path), tables over the pin's slew. The first entries stand for
+# the sharp edges that the tree aims at.
 set view [lsearch -inline -glob $::env(LIBERTY) *vbw_slice_slow.lib]
 set file [open $view]
 set text [read $file]
 close $file
-if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> slice_insertion]} {
-  error "clock: no max_clock_tree_path in $view"
+foreach bound {min max} {
+  set pattern [string map [list BOUND $bound] {BOUND_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)}]
+  if {![regexp $pattern $text -> slice_$bound]} {
+    error "clock: no ${bound}_clock_tree_path in $view"
+  }
 }
-puts $report [format "slice insertion delay %.1f ps (slow view)" $slice_insertion]
+set slice_insertion [expr {($slice_min + $slice_max) / 2}]
+puts $report [format "slice insertion delay %.1f ps, earliest %.1f, latest %.1f (slow view)" $slice_insertion \
+  $slice_min $slice_max]
 puts $report "far clock loads: $split buffers added"
 
-# Spine registers near each slice
-# A slice's neighbours are the spine's registers within its rows, whose mean the slice's registers should meet.
-proc spine_register_pins {ylow yhigh} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set term [$inst findITerm CLK]
-    if {$term eq "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
-    lassign [$inst getLocation] x y
-    if {$y >= $ylow && $y < $yhigh} {
-      lappend pins [get_pins [$inst getName]/CLK]
-    }
-  }
-  return $pins
+# Slice clock pins
+# The tree builder balances a slice by its latest register, which left the slice's registers about 20 ps
+# ahead of the spine's mean, from which every port budget counts. Each slice pin therefore gets the clock
+# buffer that brings the middle of its registers' arrivals at SS closest to the spine's mean, or none.
+set ::clock_tree_built 1
+set spine_middle [mean_clock_arrival core_clk slow]
+set slices [lsort [lmap inst [$db_block getInsts] { expr {[[$inst getMaster] getName] eq $macro_master ? [$inst getName] : [continue]} }]]
+foreach slice $slices {
+  set pin [get_pins $slice/core_clk]
+  set before [middle_arrival $pin slow]
+  set buffer [delay_clock_pin $pin [expr {$spine_middle - $slice_insertion}] $clock_buffers]
+  puts $report [format "slice %s: clock pin middle %.1f ps, %s, now %.1f ps; registers %.1f ps against the spine's %.1f ps" \
+    $slice $before [expr {$buffer eq "" ? "no buffer" : [get_property $buffer ref_name]}] [middle_arrival $pin slow] \
+    [expr {[middle_arrival $pin slow] + $slice_insertion}] $spine_middle]
 }
-set spine_pins [spine_register_pins 0 [[$db_block getDieArea] yMax]]
-set spine_mean [mean_arrival $spine_pins]
-puts $report [format "spine register clock pins %d, mean arrival %.1f ps" [llength $spine_pins] $spine_mean]
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$db_block getInsts]] {
-  if {[[$inst getMaster] getName] ne $macro_master} continue
-  set box [$inst getBBox]
-  set pin [get_pins [$inst getName]/core_clk]
-  set arrival [get_property $pin arrival_max_rise]
-  set near [mean_arrival [spine_register_pins [$box yMin] [$box yMax]]]
-  puts $report [format "slice %s: clock pin %.1f ps, registers %.1f ps, spine registers beside it %.1f ps" \
-    [$inst getName] $arrival [expr {$arrival + $slice_insertion}] $near]
-}
+
 close $report
 
 # Export nets
