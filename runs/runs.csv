@@ -51,3 +51,8 @@ slice-f9,2026-12-22,1725f7a,16,final,3.2,0.0,4.1,0,0,13078,83818,2026-12-22-slic
 slice-f10,2026-12-22,471279c,16,final,0.1,0.0,6.9,0,0,13219,87401,2026-12-22-slice-ir.rst,"slice-f9's grid with only the second export stage's clock buffers in its region, built at 8 threads; sign-off ir slack electrical clocks: IR 0.296% VDD and 0.257% VSS (pass), setup +11.0 ps, hold +6.2 ps, slew at 6 pins (SS), port-register skew 40.1 ps (at most 35.45)"
 cluster-t4,2026-12-22,065f450,16,final,-78.8,-60431.7,1.3,0,0,17300,119072,2026-12-22-cluster-port-bands.rst,port bands and a buffer on every switching port (4300) on slice-f8
 cluster-t5,2026-12-22,83538ff,16,final,-94.0,-71353.7,8.2,0,0,17180,115816,2026-12-22-cluster-port-bands.rst,"port bands and port buffers on slice-f10; flat timing SS setup -60.9 ps (1055 endpoints), hold -7.0 ps at TT, -5.3 ps at FF, clock slew 52.3 ps at TT"
+cluster-c1,2026-12-22,57a9df1,16,final,-25.1,-6899.7,3.8,0,0,18384,127530,2026-12-22-cluster-clock.rst,slice pins balanced on the middle of their registers (commit 6309f92) with slice-f8; column tops -25.1 ps; flat timing SS setup -29.7 ps (836 endpoints) and hold met at every corner
+slice-c2,2026-12-22,57a9df1,16,final,0.2,0.0,4.3,0,0,13051,83621,2026-12-22-cluster-clock.rst,estimates from the extraction rules behind the tree (not kept); export inputs' hold 13.8 to 42.0 ps at FF; taken back
+cluster-c2,2026-12-22,57a9df1,16,groute,-88.7,-79726.0,4.0,0,,17381,120827,2026-12-22-cluster-clock.rst,with slice-c2 (not kept); the global-route stage's own estimates put the clock about 75 ps late; taken back
+slice-c3,2026-12-22,57a9df1,16,final,2.1,0.0,7.3,0,0,12813,80856,2026-12-22-cluster-clock.rst,hold repair behind the tree on a global route (not kept); export inputs' hold 17.2 to 37.0 ps at FF; 7 export outputs over 150 ps; taken back
+cluster-c3,2026-12-22,57a9df1,16,final,-19.2,-190.5,3.1,0,0,18113,122497,2026-12-22-cluster-clock.rst,with slice-c3 (not kept); column tops -4.9 ps and column ends' export outputs -19.2 ps; 1067 slew violations on the export bus; flat timing SS setup -7.5 ps (74 endpoints); taken back
