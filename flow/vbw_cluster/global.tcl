@@ -22,8 +22,35 @@ foreach inst [$db_block getInsts] {
   }
 }
 set_dont_touch [get_cells $port_buffers]
+
+# A repair buffer between a port buffer and a slice pin only adds its delay, since the port buffer drives the
+# pin from right beside it, so a net between the two alone stays as wired. Nets that also reach the spine's
+# cells, such as scan_en, keep their buffer trees.
+set slice_nets {}
+foreach name $port_buffers {
+  foreach term [[$db_block findInst $name] getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set slices 0
+    set others 0
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq [$term getInst]} continue
+      if {[[[$load getInst] getMaster] getName] eq $macro_master} {
+        incr slices
+      } else {
+        incr others
+      }
+    }
+    if {$slices > 0 && $others == 0} {
+      lappend slice_nets [$net getName]
+    }
+  }
+}
+set slice_nets [lsort -unique $slice_nets]
+set_dont_touch [get_nets $slice_nets]
+
 set file [open $reports/$stage.txt a]
-puts $file "port buffers [llength $port_buffers]"
+puts $file "port buffers [llength $port_buffers], [llength $slice_nets] of them wired straight to a slice pin"
 close $file
 
 # First placement
