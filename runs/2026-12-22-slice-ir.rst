@@ -189,6 +189,30 @@ figure. Balancing the first stage's branch after the move, or moving only the se
 buffers, whose branch was the IR hot spot of slice-f8, are the next things to try. The estimate
 on slice-f8's placement (1.99 mV) already had both stages' buffers outside their regions.
 
+slice-f10
+---------
+
+slice-f10 tries the second of those: only the clock buffers of the second stage, whose branch was
+the hot spot, join their region, and the first stage's stay where the tree put them (commit
+471279c, built at the flow's 8 threads). ``signoff run signoff/vbw_slice.toml --only
+clocks,ir,electrical,slack`` on it gave::
+
+    OPEN  electrical   15 of 19 items passed, 328 s
+            fail slew/func/SS: 6 pins over; worst exp_out_data[417] 0.211 ns (at most 0.15), ...
+            fail slew/func/TT: 2 pins over; worst exp_out_data[417] 0.1676 ns (at most 0.15), ...
+    PASS  slack        36 of 36 items passed, 329 s
+    PASS  ir           2 of 2 items passed, 849 s
+    OPEN  clocks       7 of 10 items passed, 1839 s
+            fail port_skew/func/SS/core_clk: 0.040089 ns (at most 0.03545),
+                 u_export_pipe.mid_data[396]$_DFF_P_/CLK at 0.3148, mean 0.2747; 159 of 1539 port
+                 registers over
+
+The static drop stays under the bar, 2.07 mV (0.296%) on VDD and 1.80 mV (0.257%) on VSS, and the
+slew misses fall from 20 pins to 6. The first stage still arrives late, now 40.1 ps from the mean
+at worst, so moving its buffers was not the cause of the skew. slice-t6 rebuilt at 8 threads gave
+the same electrical figures as slice-f9, so the thread count did not move them either. slice-f10
+is the slice that the cluster now builds on, and its skew stands in ``signoff/pending``.
+
 Not checked
 -----------
 

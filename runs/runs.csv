@@ -56,3 +56,4 @@ slice-c2,2026-12-22,57a9df1,16,final,0.2,0.0,4.3,0,0,13051,83621,2026-12-22-clus
 cluster-c2,2026-12-22,57a9df1,16,groute,-88.7,-79726.0,4.0,0,,17381,120827,2026-12-22-cluster-clock.rst,with slice-c2 (not kept); the global-route stage's own estimates put the clock about 75 ps late; taken back
 slice-c3,2026-12-22,57a9df1,16,final,2.1,0.0,7.3,0,0,12813,80856,2026-12-22-cluster-clock.rst,hold repair behind the tree on a global route (not kept); export inputs' hold 17.2 to 37.0 ps at FF; 7 export outputs over 150 ps; taken back
 cluster-c3,2026-12-22,57a9df1,16,final,-19.2,-190.5,3.1,0,0,18113,122497,2026-12-22-cluster-clock.rst,with slice-c3 (not kept); column tops -4.9 ps and column ends' export outputs -19.2 ps; 1067 slew violations on the export bus; flat timing SS setup -7.5 ps (74 endpoints); taken back
+cluster-f4,2026-12-22,f5260ea,16,final,-78.2,-55660.6,8.2,0,0,17783,118811,2026-12-22-cluster-port-bands.rst,"port bands and buffers, wider upper straps, slices balanced on the middle of their registers, on slice-f10; flat timing SS setup -71.4 ps (1450 endpoints), hold met at every corner, clock slew 52.3 ps at TT"
