@@ -92,3 +92,31 @@ and the project's IR map reads them as 29.96 mV (4.28%) at peak power and 37.45 
 930.56) um, against the cluster's 2.04%. The map covers the spine's own cells; the slices' cells
 are not in the cluster's voltage file.
 
+
+The third whole run (``signoff run signoff/vbw_cluster.toml --record``, patience 3) read the same
+cluster-f3 layout at commit e55054e. The run before it had been stopped by the machine's
+out-of-memory killer after its DRC, while trial builds shared the machine. The third run repeated
+the second's figures on every check that it ended:
+
+::
+
+    PASS  lock, size, structure, design, bench, equiv, coverage, rtl, placement, mutants
+    PASS  gatesim      14 of 14 items passed, 474 s
+    PASS  lvs          7 of 7 items passed, 1411 s
+    PASS  drc          3 of 3 items passed, 3569 s
+    PASS  power        4 of 4 items passed, 4543 s
+    PASS  crossings    8 of 8 items passed, 4597 s
+    PASS  grid         7 of 7 items passed, 4926 s
+    PASS  parasitics   3 of 3 items passed, 5622 s
+    OPEN  electrical   12 of 19 items passed, 5622 s
+            fail slew/func/SS: 622 pins over; worst u_slice2/exp_in_data[346] 0.261 ns (at most 0.1189)
+            fail port_buffers: 2066 ports meet logic with no buffer or pad between: ahb_haddr[0], ...
+    OPEN  slack        35 of 36 items passed, 5627 s
+            fail setup/func/SS: -0.046715 ns (at least 0), exp_in_data[163] to u_slice0/exp_in_data[163]
+    PASS  corners      11 of 11 items passed, 5627 s
+    PASS  macros       7 of 7 items passed, 5628 s
+
+Its VDD voltages read 29.96 mV (4.28%) again at the same slice pin. When this record was written,
+the run had been in its timing audit of mode shift for over 70 minutes (single-threaded), so its
+IR analysis of VSS, the clocks, routing and constraint checks, levels and record had not ended,
+and the cluster has no verdict from a whole run yet.
