@@ -5,10 +5,46 @@ set die_width [ord::dbu_to_microns [[$db_block getDieArea] dx]]
 set core_west [ord::dbu_to_microns [[$db_block getCoreArea] xMin]]
 
 # Bump columns
-# Bumps stand on a 50 um grid centred on the die, with VDD and VSS in alternate columns.
+# Bumps stand on a 50 um grid with VDD and VSS in alternate columns, and as many columns as keep their 16 um pads
+# on the die. Sign-off draws a slice's current at the middle of its M6 pins, so the grid's offset and the net of
+# its first column are chosen to bring the nearest column of each net as close as it can to the slices' middles.
 set bump_pitch 50.0
-set bump_columns [expr {int($die_width / $bump_pitch)}]
-set first_column [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set pad_half 8.0
+set bump_columns [expr {int(($die_width - 2 * $pad_half) / $bump_pitch) + 1}]
+set slice_middles {}
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  set box [$inst getBBox]
+  lappend slice_middles [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set slice_middles [lsort -unique -real $slice_middles]
+set best_distance 1e9
+set last_first [expr {$die_width - $pad_half - ($bump_columns - 1) * $bump_pitch}]
+for {set step 0} {$pad_half + 0.01 * $step <= $last_first} {incr step} {
+  set first [expr {$pad_half + 0.01 * $step}]
+  foreach first_net {VDD VSS} {
+    set worst 0.0
+    foreach middle $slice_middles {
+      foreach net {VDD VSS} {
+        set nearest 1e9
+        for {set column 0} {$column < $bump_columns} {incr column} {
+          set column_net [expr {$column % 2 == 0 ? $first_net : ($first_net eq "VDD" ? "VSS" : "VDD")}]
+          if {$column_net ne $net} continue
+          set nearest [expr {min($nearest, abs($first + $column * $bump_pitch - $middle))}]
+        }
+        set worst [expr {max($worst, $nearest)}]
+      }
+    }
+    if {$worst < $best_distance - 1e-6} {
+      set best_distance $worst
+      set first_column $first
+      set first_column_net $first_net
+    }
+  }
+}
+set first_vdd [expr {$first_column_net eq "VDD" ? $first_column : $first_column + $bump_pitch}]
+puts [format "Bump columns: %d from x %.2f um (%s first), slice middles at most %.2f um from a column of each net" \
+  $bump_columns $first_column $first_column_net $best_distance]
 
 # Spine rails and straps
 define_pdn_grid -name cluster -voltage_domains CORE -pins M9
@@ -63,10 +99,10 @@ add_pdn_stripe -grid cluster -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offse
 # builder drops straps of one net that stand closer than about 2.2 um apart, without a message.
 # Stripe offsets count from the core's west edge to the strap's centre.
 foreach strap {-7.6 -3.8 0.0 3.8 7.6} {
-  set offset [expr {$first_column + $strap - $core_west}]
+  set offset [expr {$first_vdd + $strap - $core_west}]
   add_pdn_stripe -grid cluster -layer M9 -width 1.6 -pitch [expr {2 * $bump_pitch}] -offset $offset -nets VDD
-  add_pdn_stripe -grid cluster -layer M9 -width 1.6 -pitch [expr {2 * $bump_pitch}] \
-    -offset [expr {$offset + $bump_pitch}] -nets VSS
+  set offset [expr {$first_column + ($first_column_net eq "VSS" ? 0 : $bump_pitch) + $strap - $core_west}]
+  add_pdn_stripe -grid cluster -layer M9 -width 1.6 -pitch [expr {2 * $bump_pitch}] -offset $offset -nets VSS
 }
 # The grid builder's default via arrays between M6 and M7 and between M8 and M9 put their cuts too close for the
 # spacing rules, so those connections take a wider cut pitch.

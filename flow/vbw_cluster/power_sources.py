@@ -38,21 +38,35 @@ def read_def(path):
     return die[0] / units, die[1] / units, {net: sorted(x / units for x in xs) for net, xs in straps.items()}
 
 
+def columns_of(straps):
+    # The M9 straps of one bump column stand within its pad, and columns of one net 100 um apart.
+    columns = []
+    for strap in straps:
+        if columns and strap - columns[-1][-1] <= 2 * PAD_HALF:
+            columns[-1].append(strap)
+        else:
+            columns.append([strap])
+    return columns
+
+
 def main():
     def_path, toml_path = sys.argv[1], sys.argv[2]
     width, height, straps = read_def(def_path)
-    columns = int(width // BUMP_PITCH)
     rows = int(height // BUMP_PITCH)
-    first_x = (width - (columns - 1) * BUMP_PITCH) / 2
     first_y = (height - (rows - 1) * BUMP_PITCH) / 2
+    found = sorted((sum(column) / len(column), net, column)
+                   for net in ("VDD", "VSS") for column in columns_of(straps[net]))
+    if not found:
+        sys.exit(f"{def_path}: no M9 straps")
+    for (x, net, _), (next_x, next_net, _) in zip(found, found[1:]):
+        if net == next_net or abs(next_x - x - BUMP_PITCH) > 0.01:
+            sys.exit(f"bump columns at x {x:.3f} ({net}) and {next_x:.3f} ({next_net}) are not alternate on a {BUMP_PITCH:.0f} um pitch")
+    if found[0][0] < PAD_HALF or found[-1][0] > width - PAD_HALF:
+        sys.exit(f"a bump pad leaves the die ({found[0][0]:.3f} to {found[-1][0]:.3f} um in {width:.3f} um)")
+    columns = len(found)
     points = {"VDD": [], "VSS": []}
     # Each bump feeds the M9 straps of its net under its 16 um pad, at the bump's row.
-    for column in range(columns):
-        net = "VDD" if column % 2 == 0 else "VSS"
-        x = first_x + column * BUMP_PITCH
-        under = [strap for strap in straps[net] if abs(strap - x) <= PAD_HALF]
-        if not under:
-            sys.exit(f"no {net} M9 strap under the bump column at x {x:.3f}")
+    for x, net, under in found:
         for row in range(rows):
             y = first_y + row * BUMP_PITCH
             points[net].extend(f'["M9", {strap:.3f}, {y:.3f}]' for strap in under)
