@@ -915,9 +915,12 @@ The slice grid has M1 and M2 rails, M5 straps that also reach the macros' M4 rai
 that are the slice's power pins. The cluster adds M7 straps onto the slices' M6 pins, M8, and M9
 straps under the bump columns. Bumps are on a 50 um grid over the whole cluster, with columns
 alternating between VDD and VSS, and each bump feeds five 1.6 um M9 straps of its net over its
-landing pad. On the die above that gives 8 columns of 21, so 168 bumps. Each net's bump columns
-stand 100 um apart, so a slice's current crosses up to 50 um sideways, and M8 is the only upper layer
-that runs that way. M8 therefore takes its widest wire, 2 um every 6 um for each net, and M7 pairs
+landing pad. Each net's bump columns stand 100 um apart, so a slice's current crosses up to 50 um
+sideways, and M8 is the only upper layer that runs that way. The grid is therefore not centred on
+the die. Its offset puts a column of each net as near as it can to the middle of both slice
+columns, whose M6 pins carry the slice's current: 9 columns of 21 (189 bumps) from x = 12.19 um,
+VDD first, leave the middles 19.9 um from the nearest VSS column and 30.1 um from the nearest VDD
+column, where a centred grid of 8 columns left 45 um. M8 therefore takes its widest wire, 2 um every 6 um for each net, and M7 pairs
 of 0.544 um stand every 2.7 um, so that 59 M7 straps land on every slice pin. The strap sizes come
 from static IR analyses of the grid stage with each slice at its own run's peak power.
 
