@@ -355,7 +355,8 @@ report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -dig
 
 # Paths across a slice boundary
 # The export bus runs from the north port through each column's four slices to the south port. A slice pin of
-# that bus whose net holds a cluster port is a column end; the others join two slices.
+# that bus whose net joins it to another slice's pin is chained; the others are column ends, which reach their
+# cluster port through a port buffer or straight.
 set inward {}
 set outward {}
 set chained {}
@@ -367,7 +368,16 @@ foreach slice $slices {
     if {$port eq "core_clk"} continue
     if {[string match exp_* $port]} {
       set net [get_nets -quiet -of_objects $pin]
-      if {$net ni {"" NULL} && [get_ports -quiet -of_objects $net] ne ""} {
+      set neighbours 0
+      if {$net ni {"" NULL}} {
+        foreach other [get_pins -quiet -of_objects $net] {
+          set name [get_full_name $other]
+          if {$name ne [get_full_name $pin] && [regexp {^([^/]+)/exp_} $name -> owner] && $owner in $slices} {
+            incr neighbours
+          }
+        }
+      }
+      if {$neighbours == 0} {
         lappend column_ends $pin
       } elseif {$direction eq "input"} {
         lappend chained $pin
