@@ -96,7 +96,7 @@ SLICE_BACKEND := flow/lib/backend.tcl $(SLICE_COMMON)
 $(SLICE)/7_clock.odb: $(call stamp,$(SLICE)/6_placed.odb flow/lib/clock.tcl $(SLICE_FLOW)/clock.tcl $(SLICE_BACKEND))
 $(SLICE)/8_groute.odb: $(call stamp,$(SLICE)/7_clock.odb flow/lib/groute.tcl $(SLICE_BACKEND))
 $(SLICE)/8_route.odb: $(call stamp,$(SLICE)/8_groute.odb flow/lib/route.tcl $(SLICE_BACKEND))
-$(SLICE)/8_eco.odb: $(call stamp,$(SLICE)/8_route.odb flow/lib/eco.tcl $(SLICE_BACKEND))
+$(SLICE)/8_eco.odb: $(call stamp,$(SLICE)/8_route.odb flow/lib/eco.tcl $(SLICE_FLOW)/eco.tcl $(SLICE_BACKEND))
 $(SLICE)/9_final.odb: $(call stamp,$(SLICE)/8_eco.odb flow/lib/final.tcl $(SLICE_BACKEND))
 
 slice_stage_script = flow/lib/$(1).tcl

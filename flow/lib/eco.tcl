@@ -60,6 +60,11 @@ if {$failing} {
   close $file
 }
 
+# Block steps
+if {[file exists flow/$block/eco.tcl]} {
+  source flow/$block/eco.tcl
+}
+
 save_stage
 extract_routed
 report_stage
