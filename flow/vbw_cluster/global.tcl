@@ -23,9 +23,10 @@ foreach inst [$db_block getInsts] {
 }
 set_dont_touch [get_cells $port_buffers]
 
-# A repair buffer between a port buffer and a slice pin only adds its delay, since the port buffer drives the
-# pin from right beside it, so a net between the two alone stays as wired. Nets that also reach the spine's
-# cells, such as scan_en, keep their buffer trees.
+# A repair buffer between an export port's buffer and its slice pin only adds its delay, since the port buffer
+# drives the pin from right beside it across the band, so such a net stays as wired. The scan ports' nets run
+# from the south edge to every row of slices and get repair like any other, as do nets that also reach the
+# spine's cells, such as scan_en.
 set slice_nets {}
 foreach name $port_buffers {
   foreach term [[$db_block findInst $name] getITerms] {
@@ -35,7 +36,7 @@ foreach name $port_buffers {
     set others 0
     foreach load [$net getITerms] {
       if {[$load getInst] eq [$term getInst]} continue
-      if {[[[$load getInst] getMaster] getName] eq $macro_master} {
+      if {[[[$load getInst] getMaster] getName] eq $macro_master && [string match exp_* [[$load getMTerm] getName]]} {
         incr slices
       } else {
         incr others
@@ -50,7 +51,7 @@ set slice_nets [lsort -unique $slice_nets]
 set_dont_touch [get_nets $slice_nets]
 
 set file [open $reports/$stage.txt a]
-puts $file "port buffers [llength $port_buffers], [llength $slice_nets] of them wired straight to a slice pin"
+puts $file "port buffers [llength $port_buffers], [llength $slice_nets] of them wired straight to an export pin of a slice"
 close $file
 
 # First placement
