@@ -57,3 +57,6 @@ cluster-c2,2026-12-22,57a9df1,16,groute,-88.7,-79726.0,4.0,0,,17381,120827,2026-
 slice-c3,2026-12-22,57a9df1,16,final,2.1,0.0,7.3,0,0,12813,80856,2026-12-22-cluster-clock.rst,hold repair behind the tree on a global route (not kept); export inputs' hold 17.2 to 37.0 ps at FF; 7 export outputs over 150 ps; taken back
 cluster-c3,2026-12-22,57a9df1,16,final,-19.2,-190.5,3.1,0,0,18113,122497,2026-12-22-cluster-clock.rst,with slice-c3 (not kept); column tops -4.9 ps and column ends' export outputs -19.2 ps; 1067 slew violations on the export bus; flat timing SS setup -7.5 ps (74 endpoints); taken back
 cluster-f4,2026-12-22,f5260ea,16,final,-78.2,-55660.6,8.2,0,0,17783,118811,2026-12-22-cluster-port-bands.rst,"port bands and buffers, wider upper straps, slices balanced on the middle of their registers, on slice-f10; flat timing SS setup -71.4 ps (1450 endpoints), hold met at every corner, clock slew 52.3 ps at TT"
+cluster-f5,2026-12-23,8d87f39,16,final,-78.3,-55722.1,8.2,0,0,17783,118804,2026-12-23-cluster-bumps.rst,"cluster-f4 with the bump grid's offset from the slices' middles, on slice-f10; grid-stage drop 13.37 mV VDD in the sign-off's model; whole sign-off run: setup -84.3 ps at SS, IR 4.20% VDD in the port bands (1.89% at the slice pins), 29 DRC markers inside the slices; flat timing SS setup -72.4 ps (1537 endpoints), hold met at every corner"
+slice-f11,2026-12-23,709844c,16,final,0.1,0.0,6.9,0,0,13219,87401,2026-12-23-signoff.rst,"slice-f10 with an ECO that removes the V5 cuts at the ends of four corridor supply columns (8 cuts); whole sign-off run in runs/2026-12-23-signoff.rst"
+cluster-f6,2026-12-23,3990068,16,final,-71.1,-48422.1,9.3,0,0,17778,122887,2026-12-23-signoff.rst,"cluster-f5 on slice-f11, with the scan ports' nets repaired again; flow slews 1019 (cluster-f5: 1126), no capacitance miss; flat timing SS setup -65.1 ps (1119 endpoints), hold met at every corner (+6.9 ps at FF); no sign-off run"
