@@ -98,6 +98,10 @@ Cluster-f5
             u_spine.u_mem_read.beat_data[184]$_DFF_P_/D; 1660 of 50468 endpoints miss, by 74.02 ns in all
     PASS  corners      11 of 11 items passed, 5976 s
 
+When this record was written the run had been in the constraint audit of mode func at SS for
+about an hour (single-threaded, after 73 minutes on mode shift), so its clocks, routing, exceptions,
+constrained, sdc, levels and record checks had no result, and the run has no verdict.
+
 DRC. The 29 markers lie inside the slices, at the ends of the four export-corridor supply
 columns that stop at an M6 strap (x = 79.92, 80.21, 94.32 and 94.61 um in the slice). A column is
 an M5 wire of the layer's least width, 24 nm, and its V5 cuts are drawn as wide as the column and
