@@ -98,9 +98,18 @@ Cluster-f5
             u_spine.u_mem_read.beat_data[184]$_DFF_P_/D; 1660 of 50468 endpoints miss, by 74.02 ns in all
     PASS  corners      11 of 11 items passed, 5976 s
 
-When this record was written the run had been in the constraint audit of mode func at SS for
-about an hour (single-threaded, after 73 minutes on mode shift), so its clocks, routing, exceptions,
-constrained, sdc, levels and record checks had no result, and the run has no verdict.
+The constraint audits of modes shift and func at SS then took 73 and 84 minutes
+(single-threaded), and the checks behind them passed:
+
+::
+
+    PASS  exceptions   3 of 3 items passed, 14772 s
+    PASS  clocks       16 of 16 items passed, 14772 s
+    PASS  constrained  19 of 19 items passed, 14773 s
+    PASS  sdc          23 of 23 items passed, 14776 s
+
+When this record was written the routing check was tracing its tiles, so routing, levels and
+record had no result, and the run has no verdict yet.
 
 DRC. The 29 markers lie inside the slices, at the ends of the four export-corridor supply
 columns that stop at an M6 strap (x = 79.92, 80.21, 94.32 and 94.61 um in the slice). A column is
