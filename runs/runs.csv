@@ -60,3 +60,5 @@ cluster-f4,2026-12-22,f5260ea,16,final,-78.2,-55660.6,8.2,0,0,17783,118811,2026-
 cluster-f5,2026-12-23,8d87f39,16,final,-78.3,-55722.1,8.2,0,0,17783,118804,2026-12-23-cluster-bumps.rst,"cluster-f4 with the bump grid's offset from the slices' middles, on slice-f10; grid-stage drop 13.37 mV VDD in the sign-off's model; whole sign-off run: setup -84.3 ps at SS, IR 4.20% VDD in the port bands (1.89% at the slice pins), 29 DRC markers inside the slices; flat timing SS setup -72.4 ps (1537 endpoints), hold met at every corner"
 slice-f11,2026-12-23,709844c,16,final,0.1,0.0,6.9,0,0,13219,87401,2026-12-23-signoff.rst,"slice-f10 with an ECO that removes the V5 cuts at the ends of four corridor supply columns (8 cuts); whole sign-off run in runs/2026-12-23-signoff.rst"
 cluster-f6,2026-12-23,3990068,16,final,-71.1,-48422.1,9.3,0,0,17778,122887,2026-12-23-signoff.rst,"cluster-f5 on slice-f11, with the scan ports' nets repaired again; flow slews 1019 (cluster-f5: 1126), no capacitance miss; flat timing SS setup -65.1 ps (1119 endpoints), hold met at every corner (+6.9 ps at FF); no sign-off run"
+slice-s2,2026-12-23,c867edd,16,final,-5.5,-5.5,6.4,0,0,13258,86124,2026-12-23-slice-skew-trial.rst,"trial branch slice-skew: late port-register branches moved up the tree, ECO upsizes the drivers of slews left; sign-off timing: port registers -22.3 to +24.4 ps at SS, setup -2.9 ps, 2 slews; not merged"
+cluster-p1,2026-12-23,4646ec0,16,final,-72.7,-48677.6,8.9,0,0,17595,119771,2026-12-23-cluster-scan-ports.rst,"trial branch cluster-ports: scan port buffers moved to their ports, on slice-f11; flow slews 990 (cluster-f6: 1019), scan_out[4] 27.7 ps; not merged, no sign-off run"
