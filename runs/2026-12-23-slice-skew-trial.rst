@@ -3,9 +3,9 @@ Slice port-register skew and export slews: a trial branch
 ==========================================================
 
 The whole runs on slice-f10 and slice-f11 failed the clocks check on port-register skew (40.1 ps
-at SS against 35.45) and electrical at six pins. The trial lives on branch ``slice-skew`` (commit
-c867edd) and is not merged: its layout closes the skew in sign-off's own timing but misses setup by
-2.9 ps at SS, and two export pins still miss the slew limit.
+at SS against 35.45) and electrical at six pins. The trial lives on branch ``slice-skew``. Its
+fourth attempt (slice-s4, commit 135b8e0) passes clocks, slack and electrical in sign-off. It is
+not merged, since the cluster's whole run of this session reads slice-f11 inside it.
 
 Cause of the skew
 -----------------
@@ -56,11 +56,37 @@ driven by a BUFx16f after the ECO, with 12 ps of slew at its output, so the wire
 fault: the driver sits 20 um east of its pin at the south edge and the route climbs 41 um up the
 corridor on M5 and back down (56.6 ps of wire delay).
 
+3. Only leaf buffers move, as in the first attempt, with the joined net allowed 75 ps. They were
+   taken in the order of the design's nets, so the leaves 140 to 144 moved first and filled the net
+   above, and the latest leaves (146 to 148) could no longer move: the flow read the port
+   registers up to +50.2 ps about the mean.
+4. As the third, with the latest leaves first. Five first-stage leaves (142, 144, 146, 147 and
+   148) moved one level and the rest stayed. One round of the driver ECO resized 4 drivers and
+   left no slew miss in the flow.
+
+Sign-off's timing of attempt 4 (``signoff run --only clocks,slack,electrical -j 2`` in its own
+folder) passes all three checks; each failed only on bookkeeping, since the pending rows of the
+slice's clocks and electrical misses then match nothing.
+
+=============================== ===================== =====================
+Figure                          slice-f11             slice-s4
+=============================== ===================== =====================
+port registers about the mean   -11.0 to +40.1 ps     -17.0 to +34.1 ps
+  at SS (at most 35.45)
+same at TT / FF                 38.8 / 39.4 ps        +30.1 / +31.6 ps
+setup, worst at SS              +6.2 ps               +3.0 ps
+hold, worst at FF               met                   +5.9 ps
+pins over the slew limit        6                     0
+cells placed and routed         87,401                84,733
+=============================== ===================== =====================
+
+The skew passes with 1.35 ps to spare, which is thin.
+
 What follows
 ------------
 
 The clock-stage estimate is the weak point. It read the second export stage 45 ps late, where
-sign-off finds it 8 to 22 ps late, so any move that is sized from it overshoots after routing.
-The next attempt moves late leaves in the ECO stage instead, with extracted wires, and aims the
-first stage at the mean rather than past it. The export slews need the driver closer to its pin
-or a route that stays out of the corridor, since a stronger driver no longer helps.
+sign-off finds it 8 to 22 ps late, so a move sized from it can overshoot after routing, and the
+skew margin of attempt 4 is thin. Moving late leaves in the ECO stage, with extracted wires, would
+leave more. The export slews of attempt 2 had a wire at fault, which a stronger driver could not
+mend; in attempt 4 the routes came out shorter and the upsizing was enough.
