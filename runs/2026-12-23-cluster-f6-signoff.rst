@@ -3,14 +3,32 @@ Whole sign-off run of cluster-f6
 =====================================
 
 Cluster-f6 is the layout that ``make cluster`` builds from commit 3990068 on, with slice-f11
-inside. ``signoff run signoff/vbw_cluster.toml --record -j 8`` started at 11:33 UTC on this
-machine, alone apart from the short slice trial of ``2026-12-23-slice-skew-trial.rst`` (whose own
-sign-off run the memory guard stopped, so that this one went on).
+inside. ``signoff run signoff/vbw_cluster.toml --record -j 8`` ran for 240 minutes on this machine and
+ended every check, beside the flow runs of two trial branches and two sign-off runs of a trial
+slice, which the kernel stopped for memory while this one went on. The whole run ended SIGNOFF
+FAIL, on DRC bookkeeping alone, with ir, slack, electrical and levels open. Its figures are in
+``runs/signoff.csv``.
 
 Results
 -------
 
-RESULTS_TABLE
+=========== ========= ==============================================================
+Check       Result    Note
+=========== ========= ==============================================================
+24 checks   PASS      lock, size, structure, design, bench, equiv, rtl, coverage,
+                      gatesim (14 of 14), mutants, placement, crossings, lvs, grid,
+                      power (827.64 mW), macros, parasitics, corners, exceptions,
+                      clocks (16 of 16), constrained, sdc, routing and goals
+drc         FAIL      no marker judged; the pending row of cluster-f5's markers
+                      matched nothing
+ir          OPEN      3.80% VDD, 3.83% VSS (at most 2.04%)
+slack       OPEN      setup -69.0 ps at SS, hold met at every corner
+electrical  OPEN      1,001 slews at SS, no capacitance miss
+levels      OPEN      the slice's run (slice-f11) is OPEN
+=========== ========= ==============================================================
+
+The constraint audits (exceptions, clocks, constrained and sdc) ended at 12,919 s and the
+routing check, which reroutes the die in strips, at 14,395 s.
 
 DRC is clean. The check fails only on bookkeeping: the pending row that named the 29
 V5.M5.EN.1 markers of cluster-f5 now matches nothing ("nothing fails under the pending row
@@ -34,7 +52,8 @@ Port timing
 
 The worst path is exp_in_data[305] into u_slice0. Its budget counts from a spine register at the
 mean arrival (u_spine.u_mem_write.burst_addr[304], 831.6 ps at SS through 23 tree cells), and it
-is captured at u_slice0's clock pin at 477.7 ps, whose registers run about 258 ps further in. The
+is captured at u_slice0's clock pin at 477.7 ps (the next edge's arrival less the period), whose
+registers run about 258 ps further in. The
 two clock paths share the tree down to clkbuf_5_0_0, yet the report credits 0 ps of common path,
 so the 5% derates count on both whole paths. The depth itself comes from the slices: the tree
 reaches the farthest slice pins at about 535 ps and the spine's registers must then wait for the
@@ -53,13 +72,20 @@ drivers were sized for the slice's 150 ps limit with its own output load. Anothe
 ports, worst scan_out[4] at 2.77 ns: global placement puts each scan port's buffer beside the
 slice pin that feeds it (output4295 at y = 688 um for a port at the south edge), and the port
 buffers are kept from repair, so the 688 um net from the buffer to the port has none. The rest
-are 9 AXI4 and AHB-Lite ports up to 179 ps.
+are 10 AXI4 and AHB-Lite ports (up to 179 ps) and 6 port buffers' pins.
 
 Static IR drop
 --------------
 
 The worst cells are again in the port bands over the export corridors at both ends of the die,
 input502 at (88.53, 1069.74) um on VDD and output3397 at (87.94, 8.91) um on VSS. The rows there
-take supply only along their M1 and M2 rails.
+take supply only along their M1 and M2 rails. ``make cluster-ir-map`` draws the run's drop at 1.25
+times peak power: 33.27 mV (4.753%) on VDD and 33.50 mV (4.785%) on VSS at the same cells
+(``2026-12-23-cluster-f6-ir-vdd.png``, red at the largest drop).
 
-REMAINING
+Not run
+-------
+
+``make flat-timing`` was not run again on cluster-f6 this session; its figures (-65.1 ps at SS,
+hold met) come from the run recorded in ``2026-12-23-signoff.rst``. The IR maps' drop at the
+slices' supply pins was not measured on this run.

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Cluster scan port buffers: a trial branch (cluster-p1)
-=====================================================
+======================================================
 
 The whole run on cluster-f6 read 2.77 ns of slew at scan_out[4] and 25 scan ports over the limit.
 Each scan port has a buffer from ``buffer_ports``, and global placement pulled it to the far end

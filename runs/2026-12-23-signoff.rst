@@ -171,7 +171,8 @@ left to the cluster's next run.
 Not run
 -------
 
-Sign-off has not run on cluster-f6 (slice-f11 inside, and the scan ports' nets repaired again).
+Cluster-f6 (slice-f11 inside, and the scan ports' nets repaired again) had its whole run later, in
+``2026-12-23-cluster-f6-signoff.rst``.
 Its flow reads setup -71.1 ps at SS (TNS -48.4 ns), hold +9.3 ps at FF, 1,019 slew and no
 capacitance misses in the flow's own count (cluster-f5: 1,126 and 1), overflow 0 and no router
 violation, and ``make flat-timing`` reads setup -65.1 ps at SS (1,119 endpoints) with hold met at
