@@ -4,7 +4,7 @@ Slice port-register skew and export slews: a trial branch
 
 The whole runs on slice-f10 and slice-f11 failed the clocks check on port-register skew (40.1 ps
 at SS against 35.45) and electrical at six pins. The trial lives on branch ``slice-skew``. Its
-fourth attempt (slice-s4, commit 135b8e0) passes clocks, slack and electrical in sign-off. It is
+fourth attempt (slice-s4, commit 135b8e0) has a whole sign-off run that ends SIGNOFF PASS. It is
 not merged, since the cluster's whole run of this session reads slice-f11 inside it.
 
 Cause of the skew
@@ -81,6 +81,17 @@ cells placed and routed         87,401                84,733
 =============================== ===================== =====================
 
 The skew passes with 1.35 ps to spare, which is thin.
+
+A whole run followed, ``signoff run signoff/vbw_slice.toml --record -j 8`` on the branch with the
+slice's clocks and electrical rows taken out of its pending list, alone on the machine (an
+earlier try at -j 2 beside the cluster's run was stopped by the kernel for memory). It took 27
+minutes and ended **SIGNOFF PASS vbw_slice: 27 passed**, with gate-level simulation 18 of 18,
+IR, DRC (sampled windows), LVS, mutants, coverage, power (97.34 mW) and every timing check among
+them. Its figures are in the branch's ``runs/signoff.csv`` (commit 9368df9).
+
+The branch is not merged. The cluster's whole run of this session reads slice-f11, and the
+branch's flow reports setup -0.7 ps at the final stage, which the flow gate in CI would fail
+without a pending row that sign-off, reading +3.0 ps, would then call stale.
 
 What follows
 ------------

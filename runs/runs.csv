@@ -62,4 +62,4 @@ slice-f11,2026-12-23,709844c,16,final,0.1,0.0,6.9,0,0,13219,87401,2026-12-23-sig
 cluster-f6,2026-12-23,3990068,16,final,-71.1,-48422.1,9.3,0,0,17778,122887,2026-12-23-signoff.rst,"cluster-f5 on slice-f11, with the scan ports' nets repaired again; flow slews 1019 (cluster-f5: 1126), no capacitance miss; flat timing SS setup -65.1 ps (1119 endpoints), hold met at every corner (+6.9 ps at FF); no sign-off run"
 slice-s2,2026-12-23,c867edd,16,final,-5.5,-5.5,6.4,0,0,13258,86124,2026-12-23-slice-skew-trial.rst,"trial branch slice-skew: late port-register branches moved up the tree, ECO upsizes the drivers of slews left; sign-off timing: port registers -22.3 to +24.4 ps at SS, setup -2.9 ps, 2 slews; not merged"
 cluster-p1,2026-12-23,4646ec0,16,final,-72.7,-48677.6,8.9,0,0,17595,119771,2026-12-23-cluster-scan-ports.rst,"trial branch cluster-ports: scan port buffers moved to their ports, on slice-f11; flow slews 990 (cluster-f6: 1019), scan_out[4] 27.7 ps; not merged, no sign-off run"
-slice-s4,2026-12-23,135b8e0,16,final,-0.7,-0.7,6.0,0,0,13192,84733,2026-12-23-slice-skew-trial.rst,"trial branch slice-skew: late port-register leaves moved up the tree, latest first; sign-off timing: port registers -17.0 to +34.1 ps at SS, setup +3.0 ps, hold +5.9 ps, no slew miss; not merged"
+slice-s4,2026-12-23,135b8e0,16,final,-0.7,-0.7,6.0,0,0,13192,84733,2026-12-23-slice-skew-trial.rst,"trial branch slice-skew: late port-register leaves moved up the tree, latest first; sign-off timing: port registers -17.0 to +34.1 ps at SS, setup +3.0 ps, hold +5.9 ps, no slew miss; whole sign-off run SIGNOFF PASS (27 checks, branch commit 9368df9); not merged"
