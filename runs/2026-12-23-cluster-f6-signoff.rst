@@ -86,6 +86,6 @@ times peak power: 33.27 mV (4.753%) on VDD and 33.50 mV (4.785%) on VSS at the s
 Not run
 -------
 
-``make flat-timing`` was not run again on cluster-f6 this session; its figures (-65.1 ps at SS,
+``make flat-timing`` was not run again after this run; its figures (-65.1 ps at SS,
 hold met) come from the run recorded in ``2026-12-23-signoff.rst``. The IR maps' drop at the
 slices' supply pins was not measured on this run.

@@ -5,7 +5,7 @@ Slice port-register skew and export slews: a trial branch
 The whole runs on slice-f10 and slice-f11 failed the clocks check on port-register skew (40.1 ps
 at SS against 35.45) and electrical at six pins. The trial lives on branch ``slice-skew``. Its
 fourth attempt (slice-s4, commit 135b8e0) has a whole sign-off run that ends SIGNOFF PASS. It is
-not merged, since the cluster's whole run of this session reads slice-f11 inside it.
+not merged, since the cluster's latest whole run (cluster-f6) reads slice-f11 inside it.
 
 Cause of the skew
 -----------------
@@ -89,7 +89,7 @@ minutes and ended **SIGNOFF PASS vbw_slice: 27 passed**, with gate-level simulat
 IR, DRC (sampled windows), LVS, mutants, coverage, power (97.34 mW) and every timing check among
 them. Its figures are in the branch's ``runs/signoff.csv`` (commit 9368df9).
 
-The branch is not merged. The cluster's whole run of this session reads slice-f11, and the
+The branch is not merged. The cluster's latest whole run (cluster-f6) reads slice-f11, and the
 branch's flow reports setup -0.7 ps at the final stage, which the flow gate in CI would fail
 without a pending row that sign-off, reading +3.0 ps, would then call stale.
 
