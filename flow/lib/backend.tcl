@@ -58,7 +58,8 @@ proc limit_violations {} {
 }
 
 # Clock arrivals: latest (slow, late derate) and earliest (fast, early derate) at every register
-# and macro clock pin, the port registers' spread about their mean, and the slowest clock edge.
+# and macro clock pin, the port registers' spread about the mean of every register, and the slowest
+# clock edge.
 proc clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -120,6 +121,14 @@ proc report_clock_tree {} {
     [llength $late] $mean $low $high $slew $slowest]
   lassign [spread $early] mean low high
   puts $file [format "clock pins: fast latency mean %.1f, %+.1f to %+.1f" $mean $low $high]
+  set register_late {}
+  set register_early {}
+  foreach pin [clock_pins] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      lappend register_late [get_property $pin arrival_max_rise]
+      lappend register_early [get_property $pin arrival_min_rise]
+    }
+  }
   set late {}
   set early {}
   set registers [port_registers]
@@ -131,10 +140,13 @@ proc report_clock_tree {} {
     lappend late [get_property $pin arrival_max_rise]
     lappend early [get_property $pin arrival_min_rise]
   }
-  lassign [spread $late] mean low high
-  puts $file [format "port registers %d: slow mean %.1f, %+.1f to %+.1f" [llength $registers] $mean $low $high]
-  lassign [spread $early] mean low high
-  puts $file [format "port registers: fast mean %.1f, %+.1f to %+.1f" $mean $low $high]
+  # The skew limit holds each port register within a band about the mean of every register
+  set mean [lindex [spread $register_late] 0]
+  puts $file [format "port registers %d: slow %+.1f to %+.1f about the registers' mean %.1f" [llength $registers] \
+    [expr {[tcl::mathfunc::min {*}$late] - $mean}] [expr {[tcl::mathfunc::max {*}$late] - $mean}] $mean]
+  set mean [lindex [spread $register_early] 0]
+  puts $file [format "port registers: fast %+.1f to %+.1f about the registers' mean %.1f" \
+    [expr {[tcl::mathfunc::min {*}$early] - $mean}] [expr {[tcl::mathfunc::max {*}$early] - $mean}] $mean]
   close $file
 }
 
@@ -169,12 +181,15 @@ proc mean_arrival {pins} {
   expr {$total / [llength $pins]}
 }
 
-# Moves a clock gate's clock pin up the tree, one tree buffer at a time, while that brings the
-# mean late arrival at the given clock pins closer to the target and every clock edge on the net
-# that it joins stays within the tree's slew aim. Each gate that joins a net slows the edges of
+# Moves a clock gate's clock pin (or a tree buffer's input) up the tree, one tree buffer at a time,
+# while that brings the mean late arrival at the given clock pins closer to the target and every
+# clock edge on the net that it joins stays within the tree's slew aim. Each gate that joins a net slows the edges of
 # the others on it, so all of them count. Returns the levels moved.
-proc raise_gate_clock {gate pins target} {
-  set clock [$gate findITerm CLK]
+proc raise_gate_clock {gate pins target {clock_pin CLK} {slew_limit ""}} {
+  if {$slew_limit eq ""} {
+    set slew_limit $::clock_slew
+  }
+  set clock [$gate findITerm $clock_pin]
   set levels 0
   while 1 {
     set before [mean_arrival $pins]
@@ -189,7 +204,7 @@ proc raise_gate_clock {gate pins target} {
     foreach load [get_pins -of_objects [get_nets [$upper getName]] -filter "direction == input"] {
       set net_slew [expr {max($net_slew, [get_property $load slew_max_rise])}]
     }
-    if {abs([mean_arrival $pins] - $target) >= abs($before - $target) || $net_slew > $::clock_slew} {
+    if {abs([mean_arrival $pins] - $target) >= abs($before - $target) || $net_slew > $slew_limit} {
       $clock disconnect
       $clock connect $net
       estimate_parasitics -placement

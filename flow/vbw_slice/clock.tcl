@@ -96,4 +96,38 @@ foreach gate [$db_block getInsts] {
   puts $report [format "port gate %s: %d registers, %d levels up, mean arrival %.1f ps (was %.1f)" [$gate getName] \
     [llength $pins] $levels [mean_arrival $pins] $before]
 }
+
+# Late port-register leaves
+# The skew limit keeps every port register within 5% of the period of the mean of all registers.
+# Sign-off read the first export stage's leaves 38 to 40 ps after that mean at SS, while the rest
+# of its branch sat 23 to 27 ps late. A leaf buffer whose port registers lag the mean by over half
+# that band takes its input further up the tree while that brings them closer to it, the latest
+# leaves first. The nets up there already carry edges over the tree's slew aim in this estimate,
+# so a move may slow them to the clock pins' limit at most. Moving the whole branch instead put the first stage 21 ps
+# early, which its exp_in paths, slowed by hold buffers, could not afford.
+set mean [mean_arrival $register_pins]
+set band [expr {0.05 * [get_property [lindex [all_clocks] 0] period]}]
+set leaves {}
+foreach net [$db_block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffer [net_driver $net]
+  if {$buffer eq "" || [lsearch -exact $clock_buffers [[$buffer getMaster] getName]] < 0} continue
+  set pins {}
+  foreach load [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    if {[dict exists $ports [get_full_name [get_cells -of_objects $load]]]} {
+      lappend pins $load
+    }
+  }
+  if {[llength $pins] > 0} {
+    lappend leaves [list $buffer $pins [mean_arrival $pins]]
+  }
+}
+foreach leaf [lsort -real -decreasing -index 2 $leaves] {
+  lassign $leaf buffer pins
+  set before [mean_arrival $pins]
+  if {$before - $mean < 0.5 * $band} continue
+  set levels [raise_gate_clock $buffer $pins $mean A $clock_pin_slew]
+  puts $report [format "late leaf %s: %d port registers, %d levels up, mean arrival %.1f ps (was %.1f)" \
+    [$buffer getName] [llength $pins] $levels [mean_arrival $pins] $before]
+}
 close $report

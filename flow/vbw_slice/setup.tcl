@@ -34,6 +34,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_skew 25
 set clock_slew 50
+set clock_pin_slew 75
 # Clock gates further than this from their tree buffer get a buffer of their own.
 set clock_load_reach 60
 set clock_split_buffer BUFx6f_ASAP7_75t_L
