@@ -123,6 +123,44 @@ close $file
 # Placement with the chains
 global_placement -incremental -timing_driven -density $place_density
 
+# Scan port buffers at their ports
+# Global placement pulled each scan port's buffer to the far end of its net, such as scan_out[4]'s to a slice
+# pin 688 um from the port, and the port buffers and their port nets are kept from repair. Each goes to its
+# port, so the long net is the one that repair can buffer. Moving every port's buffer this way cost 14 ps of
+# setup at SS on the functional ports, whose buffers global placement sets by timing.
+set moved 0
+set dbu [$db_block getDefUnits]
+set core [$db_block getCoreArea]
+foreach name $port_buffers {
+  set inst [$db_block findInst $name]
+  if {$inst eq "NULL"} continue
+  set port ""
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[lsearch -exact $slice_nets [$net getName]] >= 0} {
+      set port ""
+      break
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_* [$bterm getName]]} {
+        set port $bterm
+      }
+    }
+  }
+  if {$port eq "" || [llength [$port getBPins]] == 0} continue
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  lassign [$inst getLocation] inst_x inst_y
+  if {abs($inst_x - $x) + abs($inst_y - $y) < 20 * $dbu} continue
+  $inst setLocation $x $y
+  incr moved
+}
+set file [open $reports/$stage.txt a]
+puts $file "scan port buffers moved to their ports: $moved"
+close $file
+
 estimate_parasitics -placement
 report_stage
 save_stage
