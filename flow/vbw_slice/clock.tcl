@@ -1,5 +1,16 @@
 # vbw_slice clock tree
 
+# Clock gates
+set db_block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates 0
+foreach inst [$db_block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+
 # Register tree
 set clock_tree_options {}
 hook clock_tree
@@ -52,6 +63,7 @@ set mean [mean_arrival $register_pins]
 set report [open $reports/$stage.txt a]
 puts $report [format "register clock pins %d, mean arrival %.1f ps" [llength $register_pins] $mean]
 puts $report "far clock loads: $split buffers added"
+puts $report "clock gates: $gates as $clock_gate_cell"
 puts $report "export stage clock buffers: $joined joined their regions"
 
 # SRAM clocks

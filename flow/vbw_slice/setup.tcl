@@ -29,15 +29,18 @@ set port_buffer BUFx2_ASAP7_75t_L
 # Clock tree
 # M5 carries the trunks, and its resistance is well under the platform's estimate for clock
 # wires. The skew bound keeps the port registers inside the sign-off's 30 ps of the mean.
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# Clock buffers and gates are SLVT, which takes about a quarter off each level of the insertion
+# delay that the cluster's tree and every port budget pay for, at about 2% of the cells.
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_gate_cell ICGx2_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_skew 25
 set clock_slew 50
 set clock_pin_slew 75
 # Clock gates further than this from their tree buffer get a buffer of their own.
 set clock_load_reach 60
-set clock_split_buffer BUFx6f_ASAP7_75t_L
+set clock_split_buffer BUFx6f_ASAP7_75t_SL
 set sram_clock_lead 30
 
 # Timing repair
