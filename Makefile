@@ -93,7 +93,7 @@ $(SLICE)/6_placed.odb: $(call stamp,$(SLICE)/5_global.odb flow/lib/placed.tcl $(
 
 # Stages behind the clock tree time the slow and fast corners together.
 SLICE_BACKEND := flow/lib/backend.tcl $(SLICE_COMMON)
-$(SLICE)/7_clock.odb: $(call stamp,$(SLICE)/6_placed.odb flow/lib/clock.tcl $(SLICE_FLOW)/clock.tcl $(SLICE_BACKEND))
+$(SLICE)/7_clock.odb: $(call stamp,$(SLICE)/6_placed.odb flow/lib/clock.tcl flow/lib/scan_chains.tcl $(SLICE_FLOW)/clock.tcl $(SLICE_BACKEND))
 $(SLICE)/8_groute.odb: $(call stamp,$(SLICE)/7_clock.odb flow/lib/groute.tcl $(SLICE_BACKEND))
 $(SLICE)/8_route.odb: $(call stamp,$(SLICE)/8_groute.odb flow/lib/route.tcl $(SLICE_BACKEND))
 $(SLICE)/8_eco.odb: $(call stamp,$(SLICE)/8_route.odb flow/lib/eco.tcl $(SLICE_FLOW)/eco.tcl $(SLICE_BACKEND))

@@ -11,6 +11,18 @@ set_dont_use $dont_use
 # Block clock tree
 source flow/$block/clock.tcl
 
+# Scan chains by clock leaf
+source flow/lib/scan_chains.tcl
+if {[info exists spine_chains]} {
+  set chains [dict keys $spine_chains]
+} else {
+  set chains [lsearch -all [lrepeat $scan_chains 0] 0]
+}
+lassign [order_chains_by_leaf $chains $synchronizer_first_stage] before after
+set file [open $reports/$stage.txt a]
+puts $file "scan links between clock leaves: $before before ordering by leaf, $after after"
+close $file
+
 # Constraints behind the tree
 # Port delays count from the mean clock arrival at the registers, which the SDC can only find
 # on a built tree, so it is read again before any repair.

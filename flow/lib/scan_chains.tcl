@@ -178,3 +178,138 @@ proc second_stage {inst} {
   }
   return ""
 }
+
+# Chain order by clock leaf
+# Chains are stitched before the tree exists, so neighbours on a chain often hang on different leaves of it, and
+# hold repair then pads nearly every such link. Once the tree is built, each chain keeps its flops but takes them
+# leaf by leaf, the leaves in the order in which the chain first reached them and the flops of a leaf in their old
+# order. A synchronizer's first stage keeps its second stage right behind it. Returns the links between leaves
+# before and after.
+
+# The scan input or the chain's scan output that a net reaches through buffers and inverters, as
+# {target hop}: target is the flop (or the port's name), and hop the pin or port on the net itself on that way.
+proc scan_successor {net chain} {
+  set queue [list [list $net ""]]
+  for {set depth 0} {$depth < 8 && [llength $queue] > 0} {incr depth} {
+    set next {}
+    foreach item $queue {
+      lassign $item current hop
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+          return [list scan_out [expr {$hop eq "" ? $bterm : $hop}]]
+        }
+      }
+      foreach term [$current getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        set first [expr {$hop eq "" ? $term : $hop}]
+        if {[[$term getMTerm] getName] eq "SI" && [$inst findITerm QN] ne "NULL"} {
+          return [list $inst $first]
+        }
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [list [$out getNet] $first]
+            }
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+  return ""
+}
+
+# The flops of a chain in order, with the net that feeds the first one's scan input and the pin or port
+# that leaves the last one's output for scan_out.
+proc chain_flops {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set found [scan_successor $net $chain]
+  if {$found eq "" || [lindex $found 0] eq "scan_out"} {
+    error "scan chain $chain: no flop after scan_in\[$chain\]"
+  }
+  set start [[[lindex $found 0] findITerm SI] getNet]
+  set order {}
+  while {[lindex $found 0] ne "scan_out"} {
+    set inst [lindex $found 0]
+    if {[llength $order] > 100000} {
+      error "scan chain $chain does not end"
+    }
+    lappend order $inst
+    set found [scan_successor [[$inst findITerm QN] getNet] $chain]
+    if {$found eq ""} {
+      error "scan chain $chain: nothing after [$inst getName]"
+    }
+  }
+  list $start $order [lindex $found 1]
+}
+
+proc clock_leaf {inst} {
+  [[$inst findITerm CLK] getNet] getName
+}
+
+proc leaf_links {order} {
+  set links 0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    if {[clock_leaf [lindex $order $index]] ne [clock_leaf [lindex $order $index-1]]} {
+      incr links
+    }
+  }
+  return $links
+}
+
+proc order_chains_by_leaf {chains first_stage} {
+  set before 0
+  set after 0
+  foreach chain $chains {
+    lassign [chain_flops $chain] start order tail
+    set units {}
+    for {set index 0} {$index < [llength $order]} {incr index} {
+      set inst [lindex $order $index]
+      if {[string match $first_stage [$inst getName]] && $index + 1 < [llength $order]} {
+        incr index
+        lappend units [list [clock_leaf $inst] [list $inst [lindex $order $index]]]
+      } else {
+        lappend units [list [clock_leaf $inst] [list $inst]]
+      }
+    }
+    set leaves {}
+    set members [dict create]
+    foreach unit $units {
+      lassign $unit leaf insts
+      if {![dict exists $members $leaf]} {
+        lappend leaves $leaf
+      }
+      dict lappend members $leaf {*}$insts
+    }
+    set new_order [concat {*}[lmap leaf $leaves { dict get $members $leaf }]]
+    if {[llength $new_order] != [llength $order]} {
+      error "scan chain $chain: [llength $new_order] flops after ordering, [llength $order] before"
+    }
+
+    # Stitch again. Buffers that fed only scan inputs are left without loads and go.
+    set block [ord::get_db_block]
+    set dropped {}
+    set previous $start
+    foreach inst $new_order {
+      set term [$inst findITerm SI]
+      lappend dropped [[$term getNet] getName]
+      $term disconnect
+      $term connect $previous
+      set previous [output_net $inst QN]
+    }
+    lappend dropped [[$tail getNet] getName]
+    $tail disconnect
+    $tail connect $previous
+    foreach name [lsort -unique $dropped] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        remove_dead_drivers $net
+      }
+    }
+    incr before [leaf_links $order]
+    incr after [leaf_links $new_order]
+  }
+  list $before $after
+}

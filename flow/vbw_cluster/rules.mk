@@ -49,7 +49,7 @@ $(CLUSTER)/6_placed.odb: $(call stamp,$(CLUSTER)/5_global.odb flow/lib/placed.tc
 
 
 # Stages behind the clock tree time the slow and fast corners together.
-$(CLUSTER)/7_clock.odb: $(call stamp,$(CLUSTER)/6_placed.odb flow/lib/clock.tcl $(CLUSTER_FLOW)/clock.tcl \
+$(CLUSTER)/7_clock.odb: $(call stamp,$(CLUSTER)/6_placed.odb flow/lib/clock.tcl flow/lib/scan_chains.tcl $(CLUSTER_FLOW)/clock.tcl \
 	$(CLUSTER_BACKEND))
 $(CLUSTER)/8_groute.odb: $(call stamp,$(CLUSTER)/7_clock.odb flow/lib/groute.tcl $(CLUSTER_BACKEND))
 $(CLUSTER)/8_route.odb: $(call stamp,$(CLUSTER)/8_groute.odb flow/lib/route.tcl $(CLUSTER_BACKEND))
