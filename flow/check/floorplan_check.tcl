@@ -240,6 +240,8 @@ foreach port [$block getBTerms] {
     set wanted south
   } elseif {$level eq "vbw_slice"} {
     set wanted east
+  } elseif {$name eq "core_clk"} {
+    set wanted west
   } elseif {[string match quad_* $name]} {
     set wanted north
   } else {
@@ -247,7 +249,7 @@ foreach port [$block getBTerms] {
   }
   if {$edge ne $wanted} {
     lappend faults "$name on the $edge edge, not $wanted"
-  } elseif {$level eq "vbw_cluster" && ![string match exp_* $name] && [info exists spine_west]} {
+  } elseif {$level eq "vbw_cluster" && ![string match exp_* $name] && $name ne "core_clk" && [info exists spine_west]} {
     set x [pin_x [lindex [$port getBPins] 0]]
     if {$x < $spine_west || $x > $spine_east} {
       lappend faults [format "%s at x %.3f, outside the spine" $name $x]

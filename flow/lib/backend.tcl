@@ -316,3 +316,43 @@ proc delay_clock_pin {pin target cells} {
   set_dont_touch $buffer
   return $buffer
 }
+
+# Middle of the arrivals at SS over a sample of clock pins
+proc sample_middle {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [middle_arrival $pin slow]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# Puts in front of a clock branch's input the buffer among cells that brings the middle of the sampled pins'
+# arrivals at SS closest to target, and returns it. Where none comes closer, it leaves the branch as it was and
+# returns nothing.
+proc delay_clock_branch {input pins target cells} {
+  set gap [expr {abs([sample_middle $pins] - $target)}]
+  set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $input -location [clock_driver_location $input] \
+    -buffer_name clock_delay -net_name clock_delay]
+  if {$buffer eq ""} {
+    error "no buffer put in front of [get_full_name $input]"
+  }
+  set best ""
+  foreach cell $cells {
+    replace_cell $buffer $cell
+    estimate_parasitics -placement
+    set trial [expr {abs([sample_middle $pins] - $target)}]
+    if {$trial < $gap} {
+      set gap $trial
+      set best $cell
+    }
+  }
+  if {$best eq ""} {
+    remove_buffers $buffer
+    estimate_parasitics -placement
+    return ""
+  }
+  replace_cell $buffer $best
+  estimate_parasitics -placement
+  set_dont_touch $buffer
+  return $buffer
+}

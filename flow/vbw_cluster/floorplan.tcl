@@ -124,12 +124,13 @@ for {set column 0} {$column < 2} {incr column} {
 }
 
 # Spine pins
-# Quad ports enter at the north end over the spine. AXI4, AHB-Lite, clocks, resets and scan leave at the south end.
+# Quad ports enter at the north end over the spine. AXI4, AHB-Lite, the fabric clock, resets and scan leave at the
+# south end.
 set north_ports {}
 set south_ports {}
 foreach port [$db_block getBTerms] {
   set name [$port getName]
-  if {[$port getSigType] in {POWER GROUND} || [string match exp_* $name]} {
+  if {[$port getSigType] in {POWER GROUND} || [string match exp_* $name] || $name eq "core_clk"} {
     continue
   }
   if {[string match quad_* $name]} {
@@ -143,3 +144,14 @@ set_io_pin_constraint -pin_names $north_ports -region top:$spine_span
 set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_span
 place_pins -hor_layers M4 -ver_layers {M3 M5}
 puts $report "pins: [llength $north_ports] north over the spine, [llength $south_ports] south, [llength [get_ports exp_*]] export"
+
+# Core clock pin
+# core_clk enters on the west edge in the middle channel, on M6, the horizontal signal layer with the least
+# resistance, as wide as the trunk's M6 wires. From there the trunk reaches the farthest slice about half as far as from the south edge.
+set middle_row 1
+set channel_bottom [expr {[microns [[[dict get $slices [expr {$middle_row + 1}]] getBBox] yMax]]}]
+set channel_top [expr {[microns [[[dict get $slices $middle_row] getBBox] yMin]]}]
+set clock_y [expr {($channel_bottom + $channel_top) / 2}]
+place_pin -pin_name core_clk -layer M6 -location "0 $clock_y" -pin_size "0.2 0.16" -force_to_die_boundary
+puts $report [format "core_clk on the west edge at y %.3f, in the channel from %.3f to %.3f" $clock_y $channel_bottom \
+  $channel_top]

@@ -26,14 +26,16 @@ set port_buffer BUFx4_ASAP7_75t_L
 # Clock tree
 # The trunk climbs the spine on M5. The slices' clock pins count with their own insertion delay, which their
 # timing view gives, so the tree balances the slices' registers against the spine's.
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_segment 140
 set clock_wire_layer M5
 set clock_skew 25
 set clock_slew 50
 # Clock gates further than this from their tree buffer get a buffer of their own.
 set clock_load_reach 60
-set clock_split_buffer BUFx6f_ASAP7_75t_L
+set clock_split_buffer BUFx6f_ASAP7_75t_SL
 
 # Timing repair
 set setup_margin 5
