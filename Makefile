@@ -252,6 +252,7 @@ cluster-ir-map:
 include flow/vbw_cluster/rules.mk
 include tests/scan/rules.mk
 include flow/check/flat.mk
+include flow/check/cells.mk
 -include model/murphi/model.mk
 
 # Release: every level from the checkout to GDS, the sign-off command at each level, and the project's own checks
