@@ -237,7 +237,7 @@ foreach inst [$db_block getInsts] {
 }
 
 # Buffer ends
-# Hold and repair buffers by the first pin past buffers and inverters that they lead to
+# Hold and repair buffers by the first pin past buffers and inverters that they reach
 proc first_end {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
