@@ -195,15 +195,26 @@ module vbw_cluster_tb;
     logic [25:0] key;
     aim_e        aim;
     int          delay;
+    bit          fixed;
+    bit          unordered;
+    quad_t       quad;
   } quad_spec_t;
 
   quad_spec_t port_specs[PORTS][$];
+  bit         port_unordered[PORTS];
+  quad_t      unordered_quads[$];
+  longint     unordered_cycles[$];
   int         port_delay[PORTS];
   bit         raster_pause;
   longint     port_accepted[PORTS];
   longint     total_accepted;
   bit         command_check_armed;
   string      command_label;
+  longint     command_closed_from;
+  longint     command_accepts[$];
+  longint     command_running_seen;
+  int         answered_slice;
+  longint     answered_slice_responses[$];
   longint     core_release_edge;
   bit         core_in_reset;
   bit         bases_written;
@@ -263,6 +274,8 @@ module vbw_cluster_tb;
   logic [39:0]  r_error_addr;
   logic [1:0]   r_resp_current;
   bit           error_expected;
+  bit           error_pair_armed;
+  logic [39:0]  error_pair_write_addr;
   logic [39:0]  error_addresses[$];
   logic [39:0]  errors_this_edge[$];
   longint       axi_errors_sent;
@@ -347,6 +360,7 @@ module vbw_cluster_tb;
     command_check_armed = 0;
     core_release_edge = -1;
     core_in_reset = 1;
+    answered_slice = -1;
     bases_written = 0;
     first_accept_after_reset = -1;
     aw_ready_percent = 80;
@@ -360,6 +374,7 @@ module vbw_cluster_tb;
     b_active = 0;
     r_active = 0;
     error_expected = 0;
+    error_pair_armed = 0;
     axi_errors_sent = 0;
     writes_done = 0;
     reads_done = 0;
@@ -397,8 +412,34 @@ module vbw_cluster_tb;
     spec.key = key;
     spec.aim = aim;
     spec.delay = delay;
+    spec.fixed = 0;
+    spec.unordered = 0;
+    spec.quad = '0;
     port_specs[port_of(key)].push_back(spec);
   endtask
+
+  // A flat quad on a chosen port. An unordered one goes into the model only once L2 shows its order.
+  task automatic push_fixed(int port, quad_t q, bit unordered);
+    quad_spec_t spec;
+    spec.key = quad_key(q);
+    spec.aim = AIM_RANDOM;
+    spec.delay = 0;
+    spec.fixed = 1;
+    spec.unordered = unordered;
+    spec.quad = q;
+    port_specs[port].push_back(spec);
+  endtask
+
+  function automatic quad_t flat_quad(logic [25:0] key, logic [31:0] depth, logic [31:0] prim_id);
+    quad_t q;
+    q = '0;
+    q.x = {3'd0, key[12:0]};
+    q.y = {3'd0, key[25:13]};
+    q.mask = 16'hFFFF;
+    q.z0 = depth;
+    q.prim_id = prim_id;
+    return q;
+  endfunction
 
   function automatic int specs_left();
     int count;
@@ -536,8 +577,16 @@ module vbw_cluster_tb;
           check_image({command_label, ", at the first quad after the command"});
           command_over();
         end
+        if (command_window)
+          command_accepts.push_back(cycle);
         q = quad_data[176 * p +: 176];
-        void'(model[slice_of(quad_key(q))].apply(q));
+        if (port_unordered[p]) begin
+          port_unordered[p] = 0;
+          unordered_quads.push_back(q);
+          unordered_cycles.push_back(cycle);
+        end else begin
+          void'(model[slice_of(quad_key(q))].apply(q));
+        end
         port_accepted[p]++;
         total_accepted++;
         quad_valid[p] <= 1'b0;
@@ -554,7 +603,11 @@ module vbw_cluster_tb;
           port_specs[p][0].delay = 0;
         end else begin
           spec = port_specs[p].pop_front();
-          q = aim_quad(rng, spec.key, spec.aim, model[slice_of(spec.key)].block(spec.key));
+          if (spec.fixed)
+            q = spec.quad;
+          else
+            q = aim_quad(rng, spec.key, spec.aim, model[slice_of(spec.key)].block(spec.key));
+          port_unordered[p] = spec.unordered;
           quad_valid[p] <= 1'b1;
           quad_data[176 * p +: 176] <= q;
         end
@@ -676,12 +729,15 @@ module vbw_cluster_tb;
           image.write_record(b_current.key, b_current.data[127:0]);
         pending_writes[b_current.key]--;
         writes_in_flight[b_current.id]--;
+        if (int'(b_current.id[3:1]) == answered_slice)
+          answered_slice_responses.push_back(cycle);
         writes_done++;
         if (b_current.resp != 2'b00)
           note_error(b_current.addr);
         b_active = 0;
       end
-      if (rng.chance(response_percent)) begin
+      // An armed error pair holds write responses back until one can go with the first beat of a read
+      if (!error_pair_armed && rng.chance(response_percent)) begin
         candidates.delete();
         for (int id = 0; id < 16; id++)
           if (b_queue[id].size() > 0 && b_queue[id][0].due <= cycle)
@@ -724,6 +780,23 @@ module vbw_cluster_tb;
         end
         if (pick >= 0) begin
           index = r_queue[pick][0].sent;
+          if (error_pair_armed && index == 0) begin
+            candidates.delete();
+            for (int id = 0; id < 16; id++)
+              if (b_queue[id].size() > 0 && b_queue[id][0].due <= cycle)
+                candidates.push_back(id);
+            if (candidates.size() > 0) begin
+              b_current = b_queue[candidates[0]].pop_front();
+              b_current.resp = 2'b10;
+              b_active = 1;
+              axi_bvalid <= 1'b1;
+              axi_bid <= b_current.id;
+              axi_bresp <= b_current.resp;
+              r_queue[pick][0].resp = 2'b10;
+              error_pair_write_addr = b_current.addr;
+              error_pair_armed = 0;
+            end
+          end
           axi_rvalid <= 1'b1;
           axi_rid <= 4'(pick);
           axi_rdata <= r_queue[pick][0].data[256 * index +: 256];
@@ -809,9 +882,37 @@ module vbw_cluster_tb;
     errors_this_edge.push_back(address);
   endfunction
 
+  // Pairs taken in one cycle go into the model in the order that L2 shows. The first one taken rewrites the
+  // block, and the second, at the same depth, is rejected.
+  function automatic void order_unordered(string label);
+    quad_t first;
+    quad_t second;
+    logic [127:0] record;
+    for (int i = 0; i + 1 < unordered_quads.size(); i += 2) begin
+      first = unordered_quads[i];
+      second = unordered_quads[i + 1];
+      if (unordered_cycles[i] != unordered_cycles[i + 1])
+        fail($sformatf("%s: the two quads of block (%0d,%0d) were taken %0d cycles apart, not in one cycle", label,
+                       first.x[12:0], first.y[12:0], unordered_cycles[i + 1] - unordered_cycles[i]));
+      record = image.record(quad_key(first));
+      if (record[95:64] === second.prim_id) begin
+        first = unordered_quads[i + 1];
+        second = unordered_quads[i];
+      end else if (record[95:64] !== first.prim_id) begin
+        fail($sformatf("%s: block (%0d,%0d) shows identifier %h, neither quad of its pair", label, first.x[12:0],
+                       first.y[12:0], record[95:64]));
+      end
+      void'(model[slice_of(quad_key(first))].apply(first));
+      void'(model[slice_of(quad_key(second))].apply(second));
+    end
+    unordered_quads.delete();
+    unordered_cycles.delete();
+  endfunction
+
   // L2 against the model of every slice
   function automatic void check_image(string label);
     int mismatches;
+    order_unordered(label);
     mismatches = 0;
     for (int s = 0; s < SLICES; s++)
       mismatches += model[s].check_image($sformatf("%s, slice %0d", label, s), 4);
@@ -848,6 +949,8 @@ module vbw_cluster_tb;
   logic [3:0]   fabric_pin_history;
   bit           fabric_release_check;
   int           ahb_wait_states;
+  logic [31:0]  hrdata_previous;
+  bit           hrdata_steady;
 
   assign ahb_hready = foreign_active ? foreign_ready : ahb_hreadyout;
 
@@ -864,12 +967,19 @@ module vbw_cluster_tb;
     fabric_pin_history = 4'b1111;
     fabric_release_check = 0;
     ahb_wait_states = 0;
+    hrdata_steady = 0;
   end
 
   always @(posedge fabric_clk) begin
     ahb_request_t item;
     fabric_cycle++;
     fabric_pin_history = {fabric_pin_history[2:0], fabric_rst_n};
+
+    // HRDATA may change only at an edge inside one of our own data phases, or while the pin is low
+    if (hrdata_steady && ahb_hrdata !== hrdata_previous)
+      fail($sformatf("ahb_hrdata changed from %h to %h between data phases", hrdata_previous, ahb_hrdata));
+    hrdata_previous = ahb_hrdata;
+    hrdata_steady = fabric_rst_n && !(ahb_data_phase && !ahb_data_item.foreign && ahb_hready !== 1'b1);
 
     if (!fabric_rst_n) begin
       // While the pin is low the slave takes nothing and shows ready
@@ -921,6 +1031,8 @@ module vbw_cluster_tb;
                 && ahb_data_item.wdata[1:0] != 2'b00) begin
               command_check_armed = 1;
               command_invalidates = ahb_data_item.wdata[1];
+              command_closed_from = cycle + 5;
+              command_accepts.delete();
             end
           end
         end
@@ -980,11 +1092,9 @@ module vbw_cluster_tb;
     end
   end
 
-  task automatic ahb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit error, output bit lost,
-                            input logic [2:0] size = 3'b010);
+  // Transfers queued together go out back to back
+  function automatic int ahb_post(bit write, logic [11:0] addr, logic [31:0] wdata, logic [2:0] size = 3'b010);
     ahb_request_t item;
-    longint start;
     item.write = write;
     item.addr = addr;
     item.wdata = wdata;
@@ -995,17 +1105,29 @@ module vbw_cluster_tb;
     ahb_done[item.tag] = 0;
     ahb_lost[item.tag] = 0;
     ahb_queue.push_back(item);
+    return item.tag;
+  endfunction
+
+  task automatic ahb_wait(input int tag, input logic [11:0] addr, output logic [31:0] rdata, output bit error,
+                          output bit lost);
+    longint start;
     start = fabric_cycle;
-    while (!ahb_done[item.tag] && !ahb_lost[item.tag]) begin
+    while (!ahb_done[tag] && !ahb_lost[tag]) begin
       @(posedge fabric_clk);
       if (fabric_cycle - start > 20000) begin
         fail($sformatf("AHB access to %h not answered", addr));
         break;
       end
     end
-    rdata = ahb_rdata.exists(item.tag) ? ahb_rdata[item.tag] : 32'hX;
-    error = ahb_error.exists(item.tag) ? ahb_error[item.tag] : 1'b1;
-    lost = ahb_lost[item.tag];
+    rdata = ahb_rdata.exists(tag) ? ahb_rdata[tag] : 32'hX;
+    error = ahb_error.exists(tag) ? ahb_error[tag] : 1'b1;
+    lost = ahb_lost[tag];
+  endtask
+
+  task automatic ahb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit lost,
+                            input logic [2:0] size = 3'b010);
+    ahb_wait(ahb_post(write, addr, wdata, size), addr, rdata, error, lost);
   endtask
 
   task automatic ahb_write(logic [11:0] addr, logic [31:0] wdata, string label);
@@ -1150,16 +1272,29 @@ module vbw_cluster_tb;
   task automatic finish_command(logic [31:0] value, string label);
     logic [31:0] rdata;
     longint start;
+    longint read_start;
+    longint running_seen;
     command_label = label;
     start = fabric_cycle;
+    running_seen = -1;
     do begin
+      read_start = cycle;
       ahb_read(REG_STATUS, rdata, label);
+      if (rdata[0])
+        running_seen = read_start;
       if (fabric_cycle - start > 20000) begin
         fail($sformatf("%s: command never ends", label));
         break;
       end
     end while (rdata[0]);
     command_window = 0;
+    command_running_seen = running_seen;
+
+    // quad_ready is 0 from 5 cycles after the COMMAND write until STATUS bit 0 falls
+    foreach (command_accepts[i])
+      if (command_accepts[i] >= command_closed_from && command_accepts[i] <= running_seen)
+        fail($sformatf("%s: a quad was taken %0d cycles after the COMMAND write, while the command ran", label,
+                       command_accepts[i] - command_closed_from + 5));
     if (command_check_armed) begin
       command_check_armed = 0;
       check_image({label, ", when STATUS shows it done"});
@@ -1446,6 +1581,60 @@ module vbw_cluster_tb;
     ahb_expect(REG_SCRATCH, 32'hA5A5_0F0F, "scratch after errors");
     ahb_expect(12'h400 + 12'h80 * 12'd3 + 12'd40, 32'd0, "reserved slice word");
     check_bases("after errors");
+    back_to_back_accesses();
+  endtask
+
+  // Transfers queued together, so that each address phase overlaps the data phase before it. A fabric read
+  // right behind a core read ends while the core's acknowledge may still be high in the slave's synchronizer,
+  // and the idle gaps before the pairs move the phase between the clocks. A read right behind a write of the
+  // same register must see the written value.
+  task automatic back_to_back_accesses();
+    int first;
+    int second;
+    int saved_gap_percent;
+    int saved_foreign_percent;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit error;
+    bit lost;
+    saved_gap_percent = ahb_gap_percent;
+    saved_foreign_percent = foreign_percent;
+    ahb_gap_percent = 0;
+    foreign_percent = 0;
+
+    // Core read, then fabric read
+    for (int pair = 0; pair < 24; pair++) begin
+      repeat (pair % 6) @(posedge fabric_clk);
+      first = ahb_post(0, REG_REFINE_BASE_LO, 32'd0);
+      second = ahb_post(0, REG_SCRATCH, 32'd0);
+      ahb_wait(first, REG_REFINE_BASE_LO, rdata, error, lost);
+      if (error || lost || rdata !== {refine_base[31:7], 7'd0})
+        fail($sformatf("core read %0d of a back-to-back pair gave %h (error %b)", pair, rdata, error));
+      ahb_wait(second, REG_SCRATCH, rdata, error, lost);
+      if (error || lost || rdata !== 32'hA5A5_0F0F)
+        fail($sformatf("fabric read %0d of a back-to-back pair gave %h (error %b)", pair, rdata, error));
+    end
+
+    // Write, then read of the same register
+    for (int round = 0; round < 2; round++) begin
+      value = rng.next32();
+      first = ahb_post(1, REG_SCRATCH, value);
+      second = ahb_post(0, REG_SCRATCH, 32'd0);
+      ahb_wait(first, REG_SCRATCH, rdata, error, lost);
+      ahb_wait(second, REG_SCRATCH, rdata, error, lost);
+      if (error || lost || rdata !== value)
+        fail($sformatf("SCRATCH read right behind its write gave %h, written %h", rdata, value));
+      first = ahb_post(1, REG_SUMMARY_BASE_LO, value);
+      second = ahb_post(0, REG_SUMMARY_BASE_LO, 32'd0);
+      ahb_wait(first, REG_SUMMARY_BASE_LO, rdata, error, lost);
+      ahb_wait(second, REG_SUMMARY_BASE_LO, rdata, error, lost);
+      if (error || lost || rdata !== {value[31:4], 4'd0})
+        fail($sformatf("SUMMARY_BASE_LO read right behind its write gave %h, written %h", rdata, value));
+    end
+    ahb_write(REG_SCRATCH, 32'hA5A5_0F0F, "scratch");
+    ahb_write(REG_SUMMARY_BASE_LO, summary_base[31:0], "bases");
+    ahb_gap_percent = saved_gap_percent;
+    foreign_percent = saved_foreign_percent;
   endtask
 
   // For each slice in turn, all eight ports stream uniform rewrites to it, each port to a cached block of
@@ -1525,7 +1714,27 @@ module vbw_cluster_tb;
       end
     end
     shared_slice_streams();
+    two_port_pairs();
     final_check("same-bank", 1);
+  endtask
+
+  // For each slice, two quads of one uniform block at equal depth, offered on two ports in the same cycle
+  task automatic two_port_pairs();
+    logic [25:0] key;
+    int port;
+    for (int s = 0; s < SLICES; s++) begin
+      key = tile_block(slice_tile(s, 1), 13, 13);
+      push_fixed(port_of(key), flat_quad(key, 32'h0000_2000, 32'hC0DE_0000 + 32'(s)), 0);
+    end
+    wait_sent();
+    wait_slices_idle("two-port pairs");
+    for (int s = 0; s < SLICES; s++) begin
+      key = tile_block(slice_tile(s, 1), 13, 13);
+      port = port_of(key);
+      push_fixed(port, flat_quad(key, 32'h0000_1000, 32'hA000_0000 + 32'(s)), 1);
+      push_fixed((port + 1 + s % 7) % PORTS, flat_quad(key, 32'h0000_1000, 32'hB000_0000 + 32'(s)), 1);
+      wait_sent();
+    end
   endtask
 
   // A flush and then an invalidate while every port keeps streaming, and a COMMAND refused while one runs
@@ -1533,6 +1742,9 @@ module vbw_cluster_tb;
     logic [31:0] rdata;
     bit error;
     bit lost;
+    longint read_start;
+    longint read_end;
+    int held_across;
     memory_timing(60, 50, 10, 60, 0);
     preload_blocks(16);
     startup();
@@ -1547,7 +1759,28 @@ module vbw_cluster_tb;
     ahb_access(1, REG_COMMAND, 32'd2, rdata, error, lost);
     if (!error)
       fail("a COMMAND written while another runs was not refused");
+
+    // Slice register read during the flush
+    answered_slice = 5;
+    answered_slice_responses.delete();
+    read_start = cycle;
+    ahb_read(12'h400 + 12'h80 * 12'd5, rdata, "slice read during a flush");
+    read_end = cycle;
+    if (rdata != model[5].quads)
+      fail($sformatf("slice 5 QUADS read during the flush is %0d, model %0d", rdata, model[5].quads));
     finish_command(32'd1, "flush in mid-traffic");
+    answered_slice = -1;
+    held_across = 0;
+    foreach (answered_slice_responses[i]) begin
+      if (answered_slice_responses[i] > read_start && answered_slice_responses[i] <= read_end)
+        held_across++;
+      if (answered_slice_responses[i] > read_end && answered_slice_responses[i] <= command_running_seen)
+        fail($sformatf("write response of slice 5 %0d cycles after its register read was answered in the flush",
+                       answered_slice_responses[i] - read_end));
+    end
+    if (held_across == 0)
+      fail("the slice register read during the flush was not held across any write-back of slice 5");
+    $display("slice 5 read during the flush: held across %0d write responses", held_across);
     wait_core_cycles(rng.range(100, 200));
 
     // The invalidate's own check of L2 closes the run, and the few quads taken after it count only in the counters
@@ -1559,7 +1792,7 @@ module vbw_cluster_tb;
   endtask
 
   // Core reset alone, in mid-traffic
-  task automatic core_reset(int low_cycles, string label);
+  task automatic core_reset(int low_cycles, string label, bit flush_while_clearing = 0);
     logic [31:0] rdata;
     bit error;
     bit lost;
@@ -1583,6 +1816,23 @@ module vbw_cluster_tb;
       fail($sformatf("%s: STATUS after core reset is %h", label, rdata));
     ahb_expect(REG_SUMMARY_BASE_LO, 32'd0, {label, ", base reset"});
     write_bases();
+
+    // Flush written during the clear
+    if (flush_while_clearing) begin
+      command_label = {label, ", flush during the clear"};
+      command_window = 1;
+      ahb_access(1, REG_COMMAND, 32'd1, rdata, error, lost);
+      if (error || lost)
+        fail($sformatf("%s: COMMAND written while the slices clear was refused", label));
+      ahb_read(REG_STATUS, rdata, label);
+      if (rdata[1:0] !== 2'b11)
+        fail($sformatf("%s: STATUS is %h after a flush written while the slices clear, expected bits 1 and 0",
+                       label, rdata));
+      finish_command(32'd1, command_label);
+      ahb_read(REG_STATUS, rdata, label);
+      if (rdata[1:0] !== 2'b00)
+        fail($sformatf("%s: STATUS is %h after the flush behind the clear", label, rdata));
+    end
   endtask
 
   logic [31:0] scratch_value;
@@ -1648,7 +1898,7 @@ module vbw_cluster_tb;
     push(first, AIM_PARTIAL);
     wait_sent();
     wait_core_cycles(100);
-    core_reset(12, "reset with a refined block");
+    core_reset(12, "reset with a refined block", 1);
     push(second, AIM_PARTIAL);
     push(first, AIM_PARTIAL);
     push(first, AIM_PARTIAL);
@@ -1745,7 +1995,7 @@ module vbw_cluster_tb;
       first_failing[31:0] = rdata;
       ahb_read(REG_ERROR_ADDR_HI, rdata, "axi error");
       first_failing[39:32] = rdata[7:0];
-      if (rdata[31:8] !== 24'd0 || !(first_failing inside {error_addresses}))
+      if (rdata[31:8] !== 24'd0 || first_failing !== error_addresses[0])
         fail($sformatf("ERROR_ADDR is %h, expected the first failing address %h", first_failing,
                        error_addresses[0]));
       ahb_write(REG_STATUS, 32'h4, "clear axi_error");
@@ -1754,6 +2004,25 @@ module vbw_cluster_tb;
       if (rdata[2] !== 1'b0)
         fail($sformatf("STATUS %h after writing 1 to axi_error", rdata));
     end
+
+    // Write error and read error in one cycle
+    error_pair_armed = 1;
+    for (int i = 0; i < 60; i++)
+      push(random_pool_key(50), AIM_PARTIAL);
+    wait_sent();
+    wait_core_cycles(300);
+    if (error_pair_armed)
+      fail("no write response met the first beat of a read");
+    error_pair_armed = 0;
+    ahb_read(REG_ERROR_ADDR_LO, rdata, "error pair");
+    first_failing[31:0] = rdata;
+    ahb_read(REG_ERROR_ADDR_HI, rdata, "error pair");
+    first_failing[39:32] = rdata[7:0];
+    if (first_failing !== error_pair_write_addr)
+      fail($sformatf("ERROR_ADDR is %h after a write error and a read error in one cycle, expected the write's %h",
+                     first_failing, error_pair_write_addr));
+    ahb_write(REG_STATUS, 32'h4, "clear axi_error");
+    error_expected = 0;
     final_check("misses and AXI errors", 1);
   endtask
 
