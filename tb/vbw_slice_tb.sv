@@ -1283,7 +1283,51 @@ module vbw_slice_tb;
           fail($sformatf("clean flush wrote %0d records and %0d rows", record_writes, row_writes));
       end
     end
+    command_meets_quads();
     final_check("flush");
+  endtask
+
+  // A COMMAND sent while per-sample quads fill the FIFO runs after them, and quads sent once its write-back
+  // has begun wait in the FIFO until it is answered. Those quads lie behind every depth, so the model needs
+  // no write-back of theirs.
+  task automatic command_meets_quads();
+    logic [25:0] blocks[16];
+    logic [31:0] rdata;
+    longint credits_before;
+    longint start;
+    int outstanding;
+    bit answered;
+    for (int i = 0; i < 16; i++) begin
+      blocks[i] = rotation_block(3, i);
+      push(blocks[i], AIM_FRONT_FULL);
+    end
+    wait_pipeline_idle();
+
+    for (int i = 0; i < 16; i++)
+      push(blocks[i], AIM_PARTIAL);
+    wait_sent();
+    outstanding = QUAD_CREDITS - quad_credits;
+    if (outstanding < 4)
+      fail($sformatf("only %0d quads were in flight when the COMMAND was sent", outstanding));
+    credits_before = credits_returned;
+    fork
+      reg_access(1, WORD_COMMAND, 32'd1, rdata, answered);
+      begin
+        start = cycle;
+        while (!(mem_req_valid === 1'b1 && mem_req_write === 1'b1) && cycle - start < 20000)
+          @(posedge core_clk);
+        for (int i = 0; i < 8; i++)
+          push_quad(blocks[i], 16'hFFFF, 32'hFFFF_FFFF, 32'(i));
+      end
+    join
+    if (!answered)
+      fail("COMMAND sent behind queued quads was not answered");
+    if (credits_returned - credits_before != outstanding)
+      fail($sformatf("%0d credits came back between the COMMAND and its answer, %0d quads were ahead of it",
+                     credits_returned - credits_before, outstanding));
+    if (model.check_image("command behind queued quads", 6) != 0)
+      fail("command behind queued quads: L2 image differs from the model");
+    wait_pipeline_idle();
   endtask
 
   task automatic run_reset();
