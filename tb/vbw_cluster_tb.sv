@@ -1289,12 +1289,7 @@ module vbw_cluster_tb;
     end while (rdata[0]);
     command_window = 0;
     command_running_seen = running_seen;
-
-    // quad_ready is 0 from 5 cycles after the COMMAND write until STATUS bit 0 falls
-    foreach (command_accepts[i])
-      if (command_accepts[i] >= command_closed_from && command_accepts[i] <= running_seen)
-        fail($sformatf("%s: a quad was taken %0d cycles after the COMMAND write, while the command ran", label,
-                       command_accepts[i] - command_closed_from + 5));
+    check_quads_held(label, running_seen);
     if (command_check_armed) begin
       command_check_armed = 0;
       check_image({label, ", when STATUS shows it done"});
@@ -1302,6 +1297,15 @@ module vbw_cluster_tb;
     end
     $display("%s: command done at cycle %0d, %0d quads taken", label, cycle, total_accepted);
   endtask
+
+  // quad_ready is 0 from 5 cycles after the COMMAND write until STATUS bit 0 falls, and running_seen is the
+  // start of an access that still found the command running
+  function automatic void check_quads_held(string label, longint running_seen);
+    foreach (command_accepts[i])
+      if (command_accepts[i] >= command_closed_from && command_accepts[i] <= running_seen)
+        fail($sformatf("%s: a quad was taken %0d cycles after the COMMAND write, while the command ran", label,
+                       command_accepts[i] - command_closed_from + 5));
+  endfunction
 
   // After an invalidate every block misses again on its next touch
   bit command_invalidates;
@@ -1744,7 +1748,10 @@ module vbw_cluster_tb;
     bit lost;
     longint read_start;
     longint read_end;
+    longint write_start;
+    longint refused_from;
     int held_across;
+    int tries;
     memory_timing(60, 50, 10, 60, 0);
     preload_blocks(16);
     startup();
@@ -1768,23 +1775,42 @@ module vbw_cluster_tb;
     read_end = cycle;
     if (rdata != model[5].quads)
       fail($sformatf("slice 5 QUADS read during the flush is %0d, model %0d", rdata, model[5].quads));
-    finish_command(32'd1, "flush in mid-traffic");
+
+    // The invalidate is written again and again until it is taken, which is within a few cycles of the
+    // flush's end, while the north end's idle flag may still be up. Each refused write shows the flush
+    // still running when it started.
+    tries = 0;
+    refused_from = -1;
+    do begin
+      write_start = cycle;
+      ahb_access(1, REG_COMMAND, 32'd2, rdata, error, lost);
+      if (error) begin
+        refused_from = write_start;
+        check_quads_held("flush in mid-traffic", refused_from);
+      end
+      tries++;
+    end while (error && !lost && tries < 2000);
+    if (error || lost)
+      fail("the invalidate written behind the flush was never taken");
+
     answered_slice = -1;
     held_across = 0;
     foreach (answered_slice_responses[i]) begin
       if (answered_slice_responses[i] > read_start && answered_slice_responses[i] <= read_end)
         held_across++;
-      if (answered_slice_responses[i] > read_end && answered_slice_responses[i] <= command_running_seen)
+      if (answered_slice_responses[i] > read_end && answered_slice_responses[i] <= refused_from)
         fail($sformatf("write response of slice 5 %0d cycles after its register read was answered in the flush",
                        answered_slice_responses[i] - read_end));
     end
     if (held_across == 0)
       fail("the slice register read during the flush was not held across any write-back of slice 5");
     $display("slice 5 read during the flush: held across %0d write responses", held_across);
-    wait_core_cycles(rng.range(100, 200));
 
     // The invalidate's own check of L2 closes the run, and the few quads taken after it count only in the counters
-    command(32'd2, "invalidate in mid-traffic");
+    finish_command(32'd2, "invalidate behind the flush");
+    if (command_running_seen < 0)
+      fail("the invalidate taken behind the flush was never seen running");
+    $display("invalidate taken behind the flush after %0d writes", tries);
     wait_sent();
     wait_slices_idle("flush");
     check_counters("flush", 0);
