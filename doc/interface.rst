@@ -480,10 +480,10 @@ drops for a cycle after each handshake. ``axi_bready`` and ``axi_rready`` are 0 
 and 1 at all other times.
 
 A BRESP or RRESP other than OKAY sets STATUS.axi_error. An error that arrives while that bit is 0
-loads ERROR_ADDR with the start address of its burst, and when a write error and a read error arrive
-in one cycle, the write's address is kept. An error wins over a clearing write of STATUS in the same
-cycle. Read data is used as returned, and a write with an error response counts as completed. The
-port has no AxLOCK, AxCACHE, AxPROT, AxQOS, AxREGION or user signals, so EXOKAY never occurs.
+loads ERROR_ADDR with the start address of its burst (see Resets and errors under Where requests
+meet for two errors in one cycle). Read data is used as returned, and a write with an error response
+counts as completed. The port has no AxLOCK, AxCACHE, AxPROT, AxQOS, AxREGION or user signals, so
+EXOKAY never occurs.
 
 AHB-Lite usage
 --------------
@@ -520,6 +520,12 @@ the first. A transfer ends with ERROR in these cases, and then no register chang
 
 Writes to read-only registers are ignored and end with OKAY, and reads of COMMAND return 0. While
 ``fabric_rst_n`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0.
+
+Transfers take effect in bus order, so a read returns the value of every write that completed before
+it, the write just ahead of it on the bus included. ``ahb_hrdata`` carries the read data in the last
+cycle of a read's data phase. It has no reset, and it changes only in the data phase of a transfer
+to the cluster or while ``fabric_rst_n`` is low. Between transfers, and during transfers to other
+slaves, it holds its last value.
 
 
 Registers
@@ -783,6 +789,12 @@ Slice resources
    * - memory requests of several slices
      - Round robin, one whole request at a time. The order among slices is free, and the order
        within one slice is kept.
+   * - a COMMAND request that reaches a slice while quads are in its FIFO or pipeline
+     - The command starts once the FIFO and pipeline are empty, so its write-back includes those
+       quads.
+   * - quads that reach a slice while it runs a command
+     - They wait in the FIFO, and no credit is returned for them until the slice has answered the
+       command. They are then processed in order.
    * - a record write and a row write of one victim
      - They have different IDs and addresses, so L2 may complete them in either order.
 
@@ -812,6 +824,8 @@ Commands and registers
      - Used by all AXI4 requests formed after it. Software changes the bases only between frames.
    * - a counter read in mid-traffic
      - The value when the slice answers, with no relation to any quad.
+   * - an AHB read right behind a write of the same register
+     - The read returns the written value.
 
 Resets and errors
 -----------------
@@ -822,8 +836,10 @@ Resets and errors
 
    * - Case
      - Outcome
-   * - AHB access to a core-domain register during a core reset, or open when it starts
-     - ERROR. Fabric-domain registers answer normally throughout.
+   * - AHB access to a core-domain register that starts during a core reset, or is open when the
+       fabric side sees one
+     - ERROR. Fabric-domain registers answer normally throughout. An access that the core answered
+       before the fabric side saw the reset ends with OKAY.
    * - AHB access in the first fabric cycle after ``core_rst_n`` rises
      - ERROR for a core-domain register, because FABRIC_STATUS bit 0 lags the pin by the
        synchronizer. Core-domain accesses are answered normally once FABRIC_STATUS bit 0 reads 0,
@@ -842,5 +858,9 @@ Resets and errors
    * - AXI4 error response
      - STATUS.axi_error is set and ERROR_ADDR keeps the first failing address. The data is used and
        the write counts as completed.
+   * - a write error and a read error in one cycle, while STATUS.axi_error is 0
+     - ERROR_ADDR takes the write's address.
+   * - an AXI4 error and a clearing write of STATUS.axi_error in one core cycle
+     - The error wins, and the bit stays 1.
    * - export beats during a core reset
      - Unaffected, 8 cycles as always.
