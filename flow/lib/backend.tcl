@@ -326,12 +326,15 @@ proc sample_middle {pins} {
   expr {$total / [llength $pins]}
 }
 
-# Puts in front of a clock branch's input the buffer among cells that brings the middle of the sampled pins'
-# arrivals at SS closest to target, and returns it. Where none comes closer, it leaves the branch as it was and
+# Puts in front of a clock branch's input, beside it, the buffer among cells that brings the middle of the
+# sampled pins' arrivals at SS closest to target, and returns it. Where none comes closer, it leaves the branch as it was and
 # returns nothing.
 proc delay_clock_branch {input pins target cells} {
   set gap [expr {abs([sample_middle $pins] - $target)}]
-  set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $input -location [clock_driver_location $input] \
+  set box [[[sta::sta_to_db_pin $input] getInst] getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $input -location $location \
     -buffer_name clock_delay -net_name clock_delay]
   if {$buffer eq ""} {
     error "no buffer put in front of [get_full_name $input]"

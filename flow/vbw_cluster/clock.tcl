@@ -1,5 +1,18 @@
 # vbw_cluster clock trees
 
+# Clock gates
+# The spine's gates take the slice's SLVT ICGx2, so that gated branches keep the same share of the insertion
+# delay at SS and FF in both levels.
+set db_block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates 0
+foreach inst [$db_block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+
 # Core clock trunk
 # An H-tree of SLVT buffers on computed points runs from the entry beside the west pin to the middle of the
 # slices' clock pins, north and south to the midpoints between the row pairs, and on to one tap for each row,
@@ -141,6 +154,7 @@ set report [open $reports/$stage.txt a]
 puts $report [format "trunk: %d buffers, taps at x %.2f, rows at y %s, pairs at %.2f and %.2f, centre %.2f, entry %.2f %.2f" \
   [llength $trunk_buffers] $trunk_x [lmap row {0 1 2 3} { format %.2f [dict get $row_y $row] }] $north_y $south_y \
   $centre_y $entry_x $entry_y]
+puts $report "clock gates: $gates as $clock_gate_cell"
 dict for {row loads} $tap_loads {
   puts $report "tap $row: [llength $loads] spine registers and gates, 2 slice clock pins"
 }

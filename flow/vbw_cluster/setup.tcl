@@ -28,6 +28,7 @@ set port_buffer BUFx4_ASAP7_75t_L
 # timing view gives, so the tree balances the slices' registers against the spine's.
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_gate_cell ICGx2_ASAP7_75t_SL
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_segment 140
 set clock_wire_layer M5
