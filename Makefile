@@ -8,6 +8,7 @@ SHELL := bash
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/views.mk
 
 BUILD := build
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -118,32 +119,91 @@ $(SLICE)/9_final.gds: $(call stamp,$(SLICE)/9_final.def flow/lib/gds.py)
 	tail -3 $(SLICE)/logs/gds.log
 
 # Hand-off views
-# The abstract, netlist, parasitics and constraints come from one run, and each corner's timing
-# view from a run with that corner alone.
+# One session writes the abstract, both netlists and each corner's parasitics, and one session for each
+# mode writes its constraints. Each corner's timing view comes from a session with that corner alone.
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 SLICE_VIEW_INPUTS := $(SLICE)/$(SLICE_VIEW_STAGE).odb $(SLICE)/$(SLICE_VIEW_STAGE).spef flow/lib/views.tcl $(SLICE_COMMON)
 corner_liberty = $(if $(filter slow,$(1)),$(SLOW_LIBERTY),$(if $(filter fast,$(1)),$(FAST_LIBERTY),$(TYPICAL_LIBERTY)))
 
+# Each session's wall time and peak memory are kept beside its log.
+timed = /usr/bin/time -f '%e s wall, %M KB peak' -o $(1)
+
 $(SLICE_VIEWS)/vbw_slice.lef: $(call stamp,$(SLICE_VIEW_INPUTS))
 	@mkdir -p $(SLICE_VIEWS)
-	$(SLICE_ENV) STAGE=views SOURCE_STAGE=$(SLICE_VIEW_STAGE) $(ROUTER) -log $(SLICE)/logs/views.log flow/lib/views.tcl > /dev/null
+	$(SLICE_ENV) STAGE=views SOURCE_STAGE=$(SLICE_VIEW_STAGE) $(call timed,$(SLICE)/logs/views.time) \
+		$(ROUTER) -log $(SLICE)/logs/views.log flow/lib/views.tcl > /dev/null
 
-$(SLICE_VIEWS)/vbw_slice.v $(SLICE_VIEWS)/vbw_slice.spef $(SLICE_VIEWS)/vbw_slice.sdc: $(SLICE_VIEWS)/vbw_slice.lef ;
+# The same session writes the netlists and parasitics after the abstract.
+$(SLICE_VIEWS)/vbw_slice.v $(SLICE_VIEWS)/vbw_slice_lvs.v $(VIEW_CORNERS:%=$(SLICE_VIEWS)/vbw_slice_%.spef): \
+	$(SLICE_VIEWS)/vbw_slice.lef ;
 
-$(SLICE_VIEWS)/vbw_slice_%.lib: $(call stamp,$(SLICE_VIEW_INPUTS)) | $(TYPICAL_LIBERTY)
+$(SLICE_VIEWS)/vbw_slice_%.sdc: $(call stamp,$(SLICE_VIEW_INPUTS))
 	@mkdir -p $(SLICE_VIEWS)
-	$(SLICE_ENV) LIBERTY="$(call corner_liberty,$*)" CORNER=$* STAGE=views_$* SOURCE_STAGE=$(SLICE_VIEW_STAGE) \
+	$(SLICE_ENV) MODE=$* STAGE=views_$* SOURCE_STAGE=$(SLICE_VIEW_STAGE) $(call timed,$(SLICE)/logs/views_$*.time) \
 		$(ROUTER) -log $(SLICE)/logs/views_$*.log flow/lib/views.tcl > /dev/null
 
-SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/vbw_slice,.lef .v .spef .sdc _slow.lib _typical.lib _fast.lib)
-$(SLICE_VIEWS)/README.txt: $(SLICE_VIEW_FILES) $(SLICE)/9_final.gds
-	{ echo "vbw_slice views, written $$(date -u '+%Y-%m-%d %H:%M UTC') from $(SLICE)/$(SLICE_VIEW_STAGE).odb (routed)."; \
-	  echo "vbw_slice.lef: abstract (outline, pins, obstructions, M6 supply pins)."; \
-	  echo "vbw_slice_slow.lib, vbw_slice_typical.lib, vbw_slice_fast.lib: SS, TT and FF timing views, each written"; \
-	  echo "  with that corner alone, propagated clock, extracted wires, no port drivers."; \
-	  echo "vbw_slice.v, vbw_slice.spef, vbw_slice.sdc: routed netlist, its parasitics, func-mode constraints."; \
-	  echo "GDS: $(SLICE)/9_final.gds (standard cells merged; the SRAM macros are empty cells)."; \
-	  grep -h "^stage $(SLICE_VIEW_STAGE) \(slow\|fast\)" $(SLICE)/reports/$(SLICE_VIEW_STAGE).txt; } > $@
-	cat $@
+$(SLICE_VIEWS)/vbw_slice_%.lib: $(SLICE_VIEWS)/vbw_slice_%.spef $(call stamp,$(SLICE_VIEW_INPUTS)) | $(TYPICAL_LIBERTY)
+	$(SLICE_ENV) LIBERTY="$(call corner_liberty,$*)" CORNER=$* STAGE=views_$* SOURCE_STAGE=$(SLICE_VIEW_STAGE) \
+		$(call timed,$(SLICE)/logs/views_$*.time) $(ROUTER) -log $(SLICE)/logs/views_$*.log flow/lib/views.tcl > /dev/null
+
+SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/vbw_slice,.lef .v _lvs.v $(VIEW_CORNERS:%=_%.spef) \
+	$(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+
+# Read-back of the views
+# The abstract, the timing views and the netlist for LVS go into the place-and-route tool. The netlist, each
+# corner's parasitics and each mode's constraints go into the timer, and each corner's timing view is timed
+# in a wrapper against the routed netlist under the same port constraints.
+# A timing view may differ from its layout by MODEL_TOLERANCE (ps) in the worst slack at the ports.
+VIEW_CHECK := flow/check/views_check.tcl
+MODEL_TOLERANCE := 5
+view_check_env = CHECK_LEVEL=$(1) VIEWS=$(2) SDC=$(3) VIEW_TOOL_NOTES=$(VIEW_TOOL_NOTES) \
+	MODEL_TOLERANCE=$(MODEL_TOLERANCE)
+view_words = $(subst _, ,$(1))
+SLICE_CHECK_ENV = $(call view_check_env,vbw_slice,$(SLICE_VIEWS),$(SLICE_SDC))
+
+$(SLICE_VIEWS)/check/abstract.txt: $(SLICE_VIEW_FILES) $(VIEW_CHECK)
+	@mkdir -p $(@D)
+	$(SLICE_CHECK_ENV) VIEW_CHECK=abstract LEFS="$(LEFS)" SUPPLY_LAYER=M6 $(call timed,$(@:.txt=.time)) \
+		$(VIEW_TIMER) $(VIEW_CHECK) > $@ || { cat $@; exit 1; }
+
+$(SLICE_VIEWS)/check/timing_%.txt: $(SLICE_VIEW_FILES) $(VIEW_CHECK)
+	@mkdir -p $(@D)
+	$(SLICE_CHECK_ENV) VIEW_CHECK=timing CORNER=$(word 1,$(call view_words,$*)) MODE=$(word 2,$(call view_words,$*)) \
+		LIBERTY="$(call corner_liberty,$(word 1,$(call view_words,$*)))" $(call timed,$(@:.txt=.time)) \
+		$(VIEW_TIMER) $(VIEW_CHECK) > $@ || { cat $@; exit 1; }
+
+$(SLICE_VIEWS)/check/ports_%.txt: $(SLICE_VIEW_FILES) $(VIEW_CHECK)
+	@mkdir -p $(@D)
+	$(SLICE_CHECK_ENV) VIEW_CHECK=ports CORNER=$* PORT_ROW=$(@D)/layout_$*.row LIBERTY="$(call corner_liberty,$*)" \
+		$(call timed,$(@:.txt=.time)) $(VIEW_TIMER) $(VIEW_CHECK) > $@ || { cat $@; exit 1; }
+
+$(SLICE_VIEWS)/check/model_%.txt: $(SLICE_VIEWS)/check/ports_%.txt $(SLICE_VIEW_FILES) $(VIEW_CHECK)
+	$(SLICE_CHECK_ENV) VIEW_CHECK=model CORNER=$* PORT_ROW=$(@D)/layout_$*.row MODEL_WRAPPER=$(@D)/model_$*.v \
+		LIBERTY="$(call corner_liberty,$*)" $(call timed,$(@:.txt=.time)) $(VIEW_TIMER) $(VIEW_CHECK) > $@ \
+		|| { cat $@; exit 1; }
+
+$(SLICE_VIEWS)/check/gds.txt: $(SLICE)/9_final.gds $(SLICE_VIEWS)/vbw_slice.lef flow/check/gds_check.py
+	@mkdir -p $(@D)
+	$(call timed,$(@:.txt=.time)) $(GDS_READ) flow/check/gds_check.py $(SLICE)/9_final.gds $(SLICE_VIEWS)/vbw_slice.lef \
+		--empty fakeram_256x128 > $@ || { cat $@; exit 1; }
+
+# Summary: each check's verdict, the failed items, and the tables of timing and of model against layout
+view_checks = $(1)/check/abstract.txt $(1)/check/gds.txt $(foreach corner,$(VIEW_CORNERS),$(foreach \
+	mode,$(VIEW_MODES),$(1)/check/timing_$(corner)_$(mode).txt) $(1)/check/model_$(corner).txt)
+define view_summary
+	{ echo "$(2) views from $(3), read back $$(date -u '+%Y-%m-%d %H:%M UTC')"; echo; \
+	  cat $(call view_checks,$(1)) | grep -E '^(PASS|FAIL) (views|gds) '; \
+	  cat $(call view_checks,$(1)) | grep -E '^FAIL ' | grep -vE '^FAIL (views|gds) ' || true; echo; \
+	  echo "        corner  mode  setup WNS        TNS  hold WNS        TNS (ps)"; \
+	  cat $(call view_checks,$(1)) | grep '^timing '; echo; \
+	  echo "        corner  setup layout    model     gap  hold layout    model     gap (ps)"; \
+	  cat $(call view_checks,$(1)) | grep '^model '; } > $(1)/check.txt
+	cat $(1)/check.txt
+endef
+
+$(SLICE_VIEWS)/check.txt: $(call view_checks,$(SLICE_VIEWS))
+	$(call view_summary,$(SLICE_VIEWS),vbw_slice,$(SLICE)/$(SLICE_VIEW_STAGE).odb)
 
 # Layout picture
 $(SLICE)/%.png: $(call stamp,$(SLICE)/%.def flow/lib/picture.tcl)
@@ -214,7 +274,7 @@ slice-route: $(SLICE)/8_route.odb
 slice-eco: $(SLICE)/8_eco.odb
 slice-final: $(SLICE)/9_final.odb
 slice-gds: $(SLICE)/9_final.gds
-slice-views: $(SLICE_VIEWS)/README.txt
+slice-views: $(SLICE_VIEWS)/check.txt
 slice-picture: $(SLICE)/$(SLICE_VIEW_STAGE)_small.png
 slice-check: $(SLICE)/reports/check.txt
 slice: slice-final slice-gds slice-views slice-picture slice-check

@@ -76,12 +76,69 @@ $(CLUSTER)/9_final.gds: $(call stamp,$(CLUSTER)/9_final.def flow/lib/gds.py $(SL
 		|| { tail $(CLUSTER)/logs/gds.log; exit 1; }
 	tail -3 $(CLUSTER)/logs/gds.log
 
-# Hand-off views: the routed netlist, its parasitics and the func-mode constraints, with an abstract
+# Hand-off views, in sessions as at the slice
+# Each corner's sessions read the slices' timing views of that corner.
 CLUSTER_VIEWS := $(CLUSTER)/views
-$(CLUSTER_VIEWS)/vbw_cluster.v: $(call stamp,$(CLUSTER)/9_final.odb $(CLUSTER)/9_final.spef flow/lib/views.tcl \
-		$(CLUSTER_COMMON))
+CLUSTER_VIEW_INPUTS := $(CLUSTER)/$(CLUSTER_VIEW_STAGE).odb $(CLUSTER)/$(CLUSTER_VIEW_STAGE).spef flow/lib/views.tcl \
+	$(CLUSTER_COMMON)
+cluster_liberty = $(call corner_liberty,$(1)) $(SLICE_VIEWS)/vbw_slice_$(1).lib
+
+$(CLUSTER_VIEWS)/vbw_cluster.lef: $(call stamp,$(CLUSTER_VIEW_INPUTS))
 	@mkdir -p $(CLUSTER_VIEWS)
-	$(CLUSTER_ENV) STAGE=views SOURCE_STAGE=9_final $(ROUTER) -log $(CLUSTER)/logs/views.log flow/lib/views.tcl > /dev/null
+	$(CLUSTER_ENV) STAGE=views SOURCE_STAGE=$(CLUSTER_VIEW_STAGE) $(call timed,$(CLUSTER)/logs/views.time) \
+		$(ROUTER) -log $(CLUSTER)/logs/views.log flow/lib/views.tcl > /dev/null
+
+# The same session writes the netlists and parasitics after the abstract.
+$(CLUSTER_VIEWS)/vbw_cluster.v $(CLUSTER_VIEWS)/vbw_cluster_lvs.v $(VIEW_CORNERS:%=$(CLUSTER_VIEWS)/vbw_cluster_%.spef): \
+	$(CLUSTER_VIEWS)/vbw_cluster.lef ;
+
+$(CLUSTER_VIEWS)/vbw_cluster_%.sdc: $(call stamp,$(CLUSTER_VIEW_INPUTS))
+	@mkdir -p $(CLUSTER_VIEWS)
+	$(CLUSTER_ENV) MODE=$* STAGE=views_$* SOURCE_STAGE=$(CLUSTER_VIEW_STAGE) $(call timed,$(CLUSTER)/logs/views_$*.time) \
+		$(ROUTER) -log $(CLUSTER)/logs/views_$*.log flow/lib/views.tcl > /dev/null
+
+$(CLUSTER_VIEWS)/vbw_cluster_%.lib: $(CLUSTER_VIEWS)/vbw_cluster_%.spef $(SLICE_VIEWS)/vbw_slice_%.lib \
+		$(call stamp,$(CLUSTER_VIEW_INPUTS)) | $(TYPICAL_LIBERTY)
+	$(CLUSTER_ENV) LIBERTY="$(call cluster_liberty,$*)" CORNER=$* STAGE=views_$* SOURCE_STAGE=$(CLUSTER_VIEW_STAGE) \
+		$(call timed,$(CLUSTER)/logs/views_$*.time) $(ROUTER) -log $(CLUSTER)/logs/views_$*.log flow/lib/views.tcl \
+		> /dev/null
+
+CLUSTER_VIEW_FILES := $(addprefix $(CLUSTER_VIEWS)/vbw_cluster,.lef .v _lvs.v $(VIEW_CORNERS:%=_%.spef) \
+	$(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+
+# Read-back of the views, as at the slice
+# The supply pins are the M9 straps, where the bumps land.
+CLUSTER_CHECK_ENV = $(call view_check_env,vbw_cluster,$(CLUSTER_VIEWS),$(CLUSTER_SDC))
+
+$(CLUSTER_VIEWS)/check/abstract.txt: $(CLUSTER_VIEW_FILES) $(VIEW_CHECK)
+	@mkdir -p $(@D)
+	$(CLUSTER_CHECK_ENV) VIEW_CHECK=abstract LEFS="$(CLUSTER_LEFS)" SUPPLY_LAYER=M9 $(call timed,$(@:.txt=.time)) \
+		$(VIEW_TIMER) $(VIEW_CHECK) > $@ || { cat $@; exit 1; }
+
+$(CLUSTER_VIEWS)/check/timing_%.txt: $(CLUSTER_VIEW_FILES) $(VIEW_CHECK)
+	@mkdir -p $(@D)
+	$(CLUSTER_CHECK_ENV) VIEW_CHECK=timing CORNER=$(word 1,$(call view_words,$*)) MODE=$(word 2,$(call view_words,$*)) \
+		LIBERTY="$(call cluster_liberty,$(word 1,$(call view_words,$*)))" $(call timed,$(@:.txt=.time)) \
+		$(VIEW_TIMER) $(VIEW_CHECK) > $@ || { cat $@; exit 1; }
+
+$(CLUSTER_VIEWS)/check/ports_%.txt: $(CLUSTER_VIEW_FILES) $(VIEW_CHECK)
+	@mkdir -p $(@D)
+	$(CLUSTER_CHECK_ENV) VIEW_CHECK=ports CORNER=$* PORT_ROW=$(@D)/layout_$*.row LIBERTY="$(call cluster_liberty,$*)" \
+		$(call timed,$(@:.txt=.time)) $(VIEW_TIMER) $(VIEW_CHECK) > $@ || { cat $@; exit 1; }
+
+$(CLUSTER_VIEWS)/check/model_%.txt: $(CLUSTER_VIEWS)/check/ports_%.txt $(CLUSTER_VIEW_FILES) $(VIEW_CHECK)
+	$(CLUSTER_CHECK_ENV) VIEW_CHECK=model CORNER=$* PORT_ROW=$(@D)/layout_$*.row MODEL_WRAPPER=$(@D)/model_$*.v \
+		LIBERTY="$(call corner_liberty,$*)" $(call timed,$(@:.txt=.time)) $(VIEW_TIMER) $(VIEW_CHECK) > $@ \
+		|| { cat $@; exit 1; }
+
+# The cluster's GDS holds the eight slices' own layouts.
+$(CLUSTER_VIEWS)/check/gds.txt: $(CLUSTER)/9_final.gds $(CLUSTER_VIEWS)/vbw_cluster.lef flow/check/gds_check.py
+	@mkdir -p $(@D)
+	$(call timed,$(@:.txt=.time)) $(GDS_READ) flow/check/gds_check.py $(CLUSTER)/9_final.gds \
+		$(CLUSTER_VIEWS)/vbw_cluster.lef --empty fakeram_256x128 --block vbw_slice=8 > $@ || { cat $@; exit 1; }
+
+$(CLUSTER_VIEWS)/check.txt: $(call view_checks,$(CLUSTER_VIEWS))
+	$(call view_summary,$(CLUSTER_VIEWS),vbw_cluster,$(CLUSTER)/$(CLUSTER_VIEW_STAGE).odb)
 
 # Layout picture
 $(CLUSTER)/%.png: $(CLUSTER)/%.def flow/lib/picture.tcl
@@ -135,7 +192,7 @@ cluster-route: $(CLUSTER)/8_route.odb
 cluster-eco: $(CLUSTER)/8_eco.odb
 cluster-final: $(CLUSTER)/9_final.odb
 cluster-gds: $(CLUSTER)/9_final.gds
-cluster-views: $(CLUSTER_VIEWS)/vbw_cluster.v
+cluster-views: $(CLUSTER_VIEWS)/check.txt
 cluster-picture: $(CLUSTER)/$(CLUSTER_VIEW_STAGE).png
 cluster-check: $(CLUSTER)/reports/check.txt
 cluster: cluster-final cluster-gds cluster-views cluster-picture cluster-check
