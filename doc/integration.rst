@@ -134,36 +134,74 @@ two clocks, and the clock gates open while ``scan_en`` is 1.
 Hand-off views
 ==============
 
-The following views are delivered for each level, and the cluster's GDS contains the eight placed
-slices.
+``make slice`` and ``make cluster`` write every view of their level from the final routed database
+(``9_final.odb``), and none of them is kept in the repository. The paths below are under
+``build/vbw_slice/`` and ``build/vbw_cluster/``, and ``L`` stands for the level's name.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 26 60
 
    * - View
-     - ``vbw_slice``
-     - ``vbw_cluster``
+     - File
+     - Contents
    * - GDS
-     - yes
-     - yes, with the slices merged
+     - ``9_final.gds``
+     - Routed layout with the standard cells' own layouts merged in. The cluster's GDS also holds
+       the eight slices' layouts. The SRAM macros are empty cells, because the PDK's SRAM has an
+       abstract only.
    * - LEF abstract
-     - yes
-     - yes
-   * - Liberty timing model, per corner
-     - yes
-     - yes
-   * - Verilog netlist after routing, scan stitched
-     - yes
-     - yes, the slices as instances
-   * - SPEF, per corner
-     - yes
-     - yes
-   * - SDC, per mode (func, shift)
-     - yes
-     - yes
-   * - static IR map at 1.25 times peak
-     - yes
-     - yes
+     - ``views/L.lef``
+     - Outline, every signal pin, the supply pins (the slice's M6 straps, the cluster's M9 straps
+       where the bumps land) and an obstruction on every layer in use.
+   * - Liberty
+     - ``views/L_slow.lib``, ``L_typical.lib``, ``L_fast.lib``
+     - Timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with the clock
+       tree propagated and the routed parasitics. Each corner is written in a session of its own,
+       and without port drivers, which the model would otherwise count into every arc.
+   * - Netlist
+     - ``views/L.v``
+     - Routed Verilog with the scan chains stitched, without fill and tap cells. The slices are
+       instances of ``vbw_slice`` in the cluster's netlist.
+   * - LVS netlist
+     - ``views/L_lvs.v``
+     - The same netlist with the fill and tap cells and every cell's VDD and VSS connection.
+   * - SPEF
+     - ``views/L_slow.spef``, ``L_typical.spef``, ``L_fast.spef``
+     - Parasitics of the final extraction. The platform's extraction rules hold one RC corner, so
+       the three files are the same.
+   * - SDC
+     - ``views/L_func.sdc``, ``L_shift.sdc``
+     - Constraints of each mode with the clocks propagated. The port budgets count from the
+       register nearest the mean clock arrival at SS, which the file names.
+
+The timing views of the slice are the ones that the cluster's own layout and sign-off read.
+A timing view gives no arcs to an output that a tie cell drives, which at the cluster are the ten
+fixed AXI4 burst and size outputs.
+
+Read-back
+---------
+
+The build reads every view back and fails if one cannot be read. The LEF, the three Liberty files
+and the LVS netlist go into the place-and-route tool, and the netlist, each corner's SPEF and each
+mode's SDC go into the timer. KLayout reads the GDS and compares its outline with the abstract's.
+``views/check.txt`` lists the results, with the timing of each corner and mode from the views.
+
+Each timing view is also timed in a wrapper against its own routed netlist and SPEF at the same
+corner. A model has no registers, so both sides count the port budgets from the clock edge at the
+clock pins, which puts both slacks lower than the sign-off's by the clock tree's insertion delay.
+The worst setup and hold slack at the ports must agree within 5 ps. The cluster's views from
+cluster-f6, with slice-f11 inside, gave the following.
+
+======= ============ =========== ====== =========== ========== ======
+Corner  Setup layout Setup model Gap    Hold layout Hold model Gap
+======= ============ =========== ====== =========== ========== ======
+SS      -803.8 ps    -804.9 ps   -1.1   -680.6 ps   -681.2 ps  -0.6
+TT      -529.9 ps    -530.6 ps   -0.7   -532.1 ps   -532.7 ps  -0.6
+FF      -371.9 ps    -372.5 ps   -0.6   -448.4 ps   -448.9 ps  -0.5
+======= ============ =========== ====== =========== ========== ======
+
+At the slice (slice-f11) the gaps were 2.5 ps or less at every corner.
 
 The SRAM model in the PDK is typical only, so timing and power figures that rest on it are
 estimates.
