@@ -89,6 +89,14 @@ copies are written anew so that they are newer than the abstract. A copy of the 
 every tool command set to fail then showed that make goes straight to the view sessions at both
 levels.
 
+From a clean checkout
+---------------------
+
+A clone of commit f10a939, with a build folder of its own, built both levels with ``make THREADS=4
+slice cluster`` in 18 min 15 s at a peak of 4.9 GB, and ended with exit 0. Every view check passed
+there, and the final DEFs, the cluster's abstract and both levels' SS timing views came out byte
+for byte the same as those above.
+
 Not checked
 -----------
 
