@@ -183,14 +183,15 @@ proc second_stage {inst} {
 # Chains are stitched before the tree exists, so neighbours on a chain often hang on different leaves of it, and
 # hold repair then pads nearly every such link. Once the tree is built, each chain keeps its flops but takes them
 # leaf by leaf, the leaves in the order in which the chain first reached them and the flops of a leaf in their old
-# order. A synchronizer's first stage keeps its second stage right behind it. Returns the links between leaves
-# before and after.
+# order. A synchronizer's first stage keeps its second stage right behind it. The chain's last flop stays last,
+# because the way from it to scan_out can run through a repair buffer that also drives logic, which must keep
+# its source. Returns the links between leaves before and after.
 
 # The scan input or the chain's scan output that a net reaches through buffers and inverters, as
 # {target hop}: target is the flop (or the port's name), and hop the pin or port on the net itself on that way.
 proc scan_successor {net chain} {
   set queue [list [list $net ""]]
-  for {set depth 0} {$depth < 8 && [llength $queue] > 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $queue] > 0} {incr depth} {
     set next {}
     foreach item $queue {
       lassign $item current hop
@@ -274,16 +275,17 @@ proc order_chains_by_leaf {chains first_stage} {
         lappend units [list [clock_leaf $inst] [list $inst]]
       }
     }
+    set last [lindex $units end]
     set leaves {}
     set members [dict create]
-    foreach unit $units {
+    foreach unit [lrange $units 0 end-1] {
       lassign $unit leaf insts
       if {![dict exists $members $leaf]} {
         lappend leaves $leaf
       }
       dict lappend members $leaf {*}$insts
     }
-    set new_order [concat {*}[lmap leaf $leaves { dict get $members $leaf }]]
+    set new_order [concat {*}[lmap leaf $leaves { dict get $members $leaf }] [lindex $last 1]]
     if {[llength $new_order] != [llength $order]} {
       error "scan chain $chain: [llength $new_order] flops after ordering, [llength $order] before"
     }
@@ -299,9 +301,6 @@ proc order_chains_by_leaf {chains first_stage} {
       $term connect $previous
       set previous [output_net $inst QN]
     }
-    lappend dropped [[$tail getNet] getName]
-    $tail disconnect
-    $tail connect $previous
     foreach name [lsort -unique $dropped] {
       set net [$block findNet $name]
       if {$net ne "NULL"} {
