@@ -3,11 +3,11 @@
 # Weak drivers of the slews left
 # A few export outputs and the scan inputs near them are driven by BUFx2 hold and slew buffers
 # whose routed wires detour round the corridor's supply columns, and the repair above only sees
-# their wires as global routing drew them. Each buffer or inverter that still drives a pin over its
-# slew limit on the extracted wires takes the next size up, and the router mends its nets, for up
-# to three rounds.
+# their wires as global routing drew them. Each buffer, inverter or export register that still drives
+# a pin over its slew limit on the extracted wires takes the next size up, and the router mends its
+# nets, for up to three rounds.
 set db_block [ord::get_db_block]
-set ladders {BUF {BUFx6f BUFx12f BUFx16f} INV {INVx5 INVx8 INVx13}}
+set ladders {BUF {BUFx6f BUFx12f BUFx16f} INV {INVx5 INVx8 INVx13} SDFH {SDFHx2 SDFHx3 SDFHx4}}
 set resized 0
 for {set round 1} {$round <= 3} {incr round} {
   extract_routed
@@ -35,7 +35,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set swaps {}
   foreach name [dict keys $drivers] {
     set inst [$db_block findInst $name]
-    if {![regexp {^(BUF|INV)(x[0-9]+f?)(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> kind size suffix]} continue
+    if {![regexp {^(BUF|INV|SDFH)(x[0-9]+f?)(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> kind size suffix]} continue
     foreach step [dict get $ladders $kind] {
       regexp {x([0-9]+)} $step -> strength
       if {$strength > [string trim $size xf]} {
