@@ -48,7 +48,10 @@ set_max_transition 60 -clock_path [all_clocks]
 set_max_fanout 32 [current_design]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views are written without drivers, which the model would add to every arc.
+if {![info exists ::block_view] || !$::block_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets

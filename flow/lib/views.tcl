@@ -9,17 +9,12 @@ if {[info exists ::env(CORNER)]} {
   # Timing view of one corner
   # Each corner gets a session of its own, since with several loaded every view takes the slow
   # clock-to-output. The constraints are read without port drivers, which the model would count
-  # into every arc. The slice's constraints leave them out for a block view, and the cluster's
-  # drive every input, the clock ports too, so set_driving_cell does nothing while they are read.
+  # into every arc.
   set corner $::env(CORNER)
   read_libraries
   read_db $build/$layout.odb
   set ::block_view 1
-  rename ::set_driving_cell ::port_driver
-  proc ::set_driving_cell {args} {}
   read_constraints
-  rename ::set_driving_cell {}
-  rename ::port_driver ::set_driving_cell
   read_spef $views/${block}_$corner.spef
   write_timing_model -library_name ${block}_$corner -cell_name $block $views/${block}_$corner.lib
 } elseif {[info exists ::env(MODE)]} {
