@@ -840,7 +840,8 @@ the bands, since the export bus runs straight down to the slices on M3 and M5 th
 over the corridor take their supply along the rails from the straps beside it. The 5 um margins at
 the north and south edges let the export bus and the spine's pins reach the die edge. The quad ports
 enter at the north end over the spine, the export bus at the north and south ends over each column's
-corridor, and AXI4, AHB-Lite, clocks, resets and scan at the south end over the spine.
+corridor, and AXI4, AHB-Lite, the fabric clock, resets and scan at the south end over the spine.
+``core_clk`` enters on the west edge in the middle channel (section Clock distribution).
 
 
 Clocks and modes
@@ -858,12 +859,69 @@ slow and fast corners, with 5% OCV and an uncertainty of 21 ps for setup and 8 p
 ``shift``, ``scan_en`` is held at 1 and both clocks run at 100 MHz. The two clocks are asynchronous,
 and only the synchronizers and the handshake cross between them.
 
-The cluster's core tree enters at the south end and runs up the spine. It balances the eight slice
-clock pins and then delays the spine's link registers beside each slice to match the slice's
-insertion delay, so paths between the spine and a slice see little skew. The clock pins of the
-SRAM macros may be clocked ahead of the register tree, which meets the macros' 50 ps hold without
-delay chains and gives their read path (218 ps clock to output in the typical-only macro model)
-a little more time. Flat timing across both levels is run at every corner.
+The SRAM macros' clock pins may be clocked ahead of the register tree, which meets the macros' 50 ps
+hold without delay chains and gives their read path (218 ps clock to output in the typical-only
+macro model) a little more time. Flat timing across both levels is run at every corner.
+
+Clock distribution
+------------------
+
+Every port budget counts from the mean clock arrival at the registers, and a port path's reference
+register shares no clock path with the register at the other end. The 5% derates therefore cost
+about a tenth of the mean arrival on every port path at SS, and hold repair at FF of the same window
+puts buffers on every input path. So the clock's insertion delay is a timing budget of its own, and
+we aim at a mean register arrival of at most 500 ps at SS at the cluster. The first layout, whose
+tree was the tree builder's own from a pin on the south edge, clocked the spine's registers about
+815 ps deep, 1.15 periods.
+
+``core_clk`` enters on the west edge in the middle channel, between the second and third rows of
+slices (y = 540.4 um), on M6. That is as close as an edge gets to the middle of the eight slice clock
+pins, which stand on the slices' spine-facing edges 152.7 um above each slice's south edge. The
+trunk is an H-tree of ``BUFx16f`` SLVT buffers on computed points, built by script, and every slice
+pin is 686 um of wire from the clock pin, where the farthest was about 1 mm from the south edge.
+``fabric_clk`` stays at the south end beside the AHB-Lite slave, which is its only load.
+
+==============  ============================  ===============================================
+node            place (um)                    drives
+==============  ============================  ===============================================
+entry           165.2, 540.4                  the centre, 72 um away (no rows in the channel)
+centre          212.2, 565.1                  two pair nodes, 266 um each, a repeater halfway
+pair nodes      212.2, 831.1 and 299.2        the taps of two rows, 133 um each
+row taps        212.2, at each row's pins     slice tap: both slice pins, 50 um either side
+                (964.1, 698.1, 432.2, 166.2)  spine tap: the spine's registers and gates nearest
+                                              that row
+==============  ============================  ===============================================
+
+The trunk's wires are 0.12 um wide on M4 and M5 and 0.16 um on M6, the next widths that the layers'
+width tables allow, at twice the spacing. That cuts M5's 19.3 ohm/um to about 3.9. The tree builder
+builds only the spine taps' trees and the gated branches behind them. Each spine tap then takes
+clock buffers in front of it until the middle of its registers' arrivals at SS is nearest the
+slices' registers, which lie the slice's own insertion delay (from its slow timing view) behind the
+slice pin, and a slice pin may take one more buffer to meet the spine's mean. On one net with the
+slice pins, the tree builder had delayed the spine's leaves about 50 ps past the slices' registers.
+
+The slice's own tree uses SLVT clock buffers and ``ICGx2`` SLVT clock gates. That takes its
+insertion delay in the slow view from 258.5 ps to about 195 ps (165 ps to the earliest register,
+225 ps to the latest) for about 2% more SLVT cells, well inside the 28% share.
+
+The expected arrivals at SS follow from about 40 ps for each trunk stage with its wide wire, and
+about 45 ps from the clock pin to the entry buffer, where the specified ``BUFx4`` driver charges
+165 um of M6 (about 35 fF).
+
+================================================  ==========  ==========
+step                                              first tree  trunk
+================================================  ==========  ==========
+clock pin to the slice pins                       about 550   about 250
+slice pin to the middle of the slice's registers  258.5       195
+mean register arrival                             815         about 445
+derate cost on a port path (10% of the mean)      about 80    about 45
+hold window at FF (mean about 0.6 of SS's)        about 50    about 27
+================================================  ==========  ==========
+
+With 8 ps of hold uncertainty, an input path needs about 35 ps of delay at FF, about 70 ps of hold
+buffers at SS, where the first tree put 150 to 300 ps on them. The clock pin's place and the
+insertion delay are part of the hand-off (*Modillion-VBW integration notes*, section Clocks and
+resets).
 
 Port budgets
 ------------
