@@ -219,3 +219,67 @@ pin.
      - The miss unit evicts the entry at its rotating pointer, writing back its owner and leaving
        that record invalid, before it takes an entry for the fill.
      - pipeline model, and slice bench, run test=evictions, segment refined_fill_without_entry (passes)
+
+Clock distribution
+==================
+
+The move of ``core_clk`` to the west edge, the hand-built trunk and the SLVT clock cells of both
+levels (*Modillion-VBW specification*, section Clock distribution) were reviewed by a reader who
+had no part in them, with the requirements and the plan, on the routed cluster-f6 successor
+(cluster-c4 in runs/2026-12-23-clock-trunk.rst). Timing figures are mean arrivals from a timing of
+that layout's netlist and parasitics without derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-23
+     - The clock port's specified ``BUFx4`` driver charges 165 um of M6 (33.0 fF extracted) to the
+       entry buffer, because the plain channel has no row nearer the pin. The entry buffer's input
+       sees 122.9 ps of slew at SS and 66.0 ps at FF, over the SDC's 60 ps limit on clock paths.
+       That driver reaches about 75 um within 60 ps at SS.
+     - high
+     - Open. An entry buffer within about 70 um of the pin needs rows and a supply in the channel's
+       west end, which the plain channel does not have. The miss stands in the cluster's
+       electrical row.
+     - sign-off electrical at the cluster (cluster-f7, open)
+   * - DR-24
+     - Each pair node drives 266 um of trunk and four inputs on one net, and the spine taps' delay
+       buffers stood beside the pair node. Slice tap inputs read 67 to 113 ps of slew at SS, and the
+       repeater inputs 62 ps.
+     - medium
+     - The delay buffer now stands beside its tap (cluster-f7). Branch buffers at the pair nodes,
+       or a trunk segment of at most 100 um, remain to be tried, at one more stage of delay.
+     - sign-off electrical at the cluster (cluster-f7, open)
+   * - DR-25
+     - Routed, the H-tree is not symmetric. The south pair net extracts at 57.0 fF and 4,385 ohm
+       against 49.1 fF and 2,314 ohm in the north, so the slice pins arrive at 273.7 to 304.9 ps at
+       SS over the four rows, while the clock stage's estimate, which prices the trunk as a narrow
+       wire, reads them all within 4.4 ps. Row 3's export output registers then sit about 17 ps
+       after the cluster's mean on top of their own offset in the slice.
+     - high
+     - Open. The pin and tap delays are chosen on the estimate. The fix is to route the trunk
+       first at its width with a symmetric path and balance the rows on extracted arrivals in the
+       ECO step.
+     - sign-off clocks and flat timing at the cluster (cluster-f7)
+   * - DR-26
+     - The balancing buffers are chosen on the estimate, which puts the slice pins about 50 ps
+       later than routing does. The buffers before each spine tap and each slice pin raise the
+       routed mean at SS from about 461 to 483 ps.
+     - medium
+     - Partly fixed. The routed mean of cluster-f7 is 498.6 ps in the flow's report. Choosing the
+       delays on extracted arrivals goes with DR-25.
+     - cluster-f7 flow report; sign-off figure clock_latency_ns
+   * - DR-27
+     - Balancing is done at SS only. The spine stands 8.4 ps after the slices at SS and 9.6 ps
+       before them at FF, partly because the spine kept LVT ``ICGx1`` gates (60.4 ps at SS) while
+       the slices use SLVT ``ICGx2`` (33.1 ps).
+     - low
+     - The spine's gates are SLVT ``ICGx2`` too (cluster-f7). Balancing to the middle of the SS and
+       FF offsets is not done.
+     - sign-off clocks at the cluster (cluster-f7)
