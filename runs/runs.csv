@@ -63,3 +63,9 @@ cluster-f6,2026-12-23,3990068,16,final,-71.1,-48422.1,9.3,0,0,17778,122887,2026-
 slice-s2,2026-12-23,c867edd,16,final,-5.5,-5.5,6.4,0,0,13258,86124,2026-12-23-slice-skew-trial.rst,"trial branch slice-skew: late port-register branches moved up the tree, ECO upsizes the drivers of slews left; sign-off timing: port registers -22.3 to +24.4 ps at SS, setup -2.9 ps, 2 slews; not merged"
 cluster-p1,2026-12-23,4646ec0,16,final,-72.7,-48677.6,8.9,0,0,17595,119771,2026-12-23-cluster-scan-ports.rst,"trial branch cluster-ports: scan port buffers moved to their ports, on slice-f11; flow slews 990 (cluster-f6: 1019), scan_out[4] 27.7 ps; not merged, no sign-off run"
 slice-s4,2026-12-23,135b8e0,16,final,-0.7,-0.7,6.0,0,0,13192,84733,2026-12-23-slice-skew-trial.rst,"trial branch slice-skew: late port-register leaves moved up the tree, latest first; sign-off timing: port registers -17.0 to +34.1 ps at SS, setup +3.0 ps, hold +5.9 ps, no slew miss; whole sign-off run SIGNOFF PASS (27 checks, branch commit 9368df9); not merged"
+cluster-c1,2026-12-23,unhashed,16,final,-50.2,-14465.5,9.0,0,1,17004,110821,2026-12-23-clock-trunk.rst,"core_clk on the west edge and the H-tree trunk at the least width, slice pins and spine registers on one tap a row; one router marker at the M6 pin (width table)"
+cluster-c2,2026-12-23,unhashed,16,final,-43.2,-9090.0,7.6,0,0,16964,111366,2026-12-23-clock-trunk.rst,"c1 with the trunk at 0.12 um on M4 and M5 and 0.16 um on M6; flow mean register arrival 524.0 ps"
+cluster-c4,2026-12-23,0288511,16,final,-53.6,-1387.3,8.0,0,0,15946,98603,2026-12-23-clock-trunk.rst,"separate slice and spine taps, spine taps delayed to the slices' registers, scan order by clock leaf at both levels (first version, its slice later failed equivalence); mean 513.0 ps"
+cluster-c5,2026-12-23,unhashed,16,final,-53.2,-14166.9,8.9,0,0,16000,99849,2026-12-23-clock-trunk.rst,"c4 with a buffer at every slice export pin; slews at slice exp_in pins 325 ps against 75 ps; not kept"
+slice-f12,2026-12-23,856c94e,16,final,9.8,0.0,8.2,0,0,12359,75319,2026-12-23-clock-trunk.rst,"SLVT clock buffers and ICGx2 SLVT gates, scan order by clock leaf with the last flop kept last, ECO upsizes export registers; flow slews 2; 9,379 hold buffers (slice-f11: 20,722)"
+cluster-f7,2026-12-23,2bf2bb9,16,final,-28.4,-6451.6,8.4,0,0,15435,95158,2026-12-23-clock-trunk.rst,"west-edge clock pin, H-tree trunk, spine gates ICGx2 SLVT, on slice-f12; flow mean register arrival 491.4 ps at SS (cluster-f6: 816.8), flow slews 753, 9,468 hold buffers (cluster-f6: 36,700)"
