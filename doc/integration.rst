@@ -11,7 +11,30 @@ Clocks and resets
 =================
 
 ``core_clk`` runs at 1.41 GHz and ``fabric_clk`` at 500 MHz, and the two are asynchronous. In scan
-shift both run at 100 MHz with ``scan_en`` at 1. Both clocks enter at the south end of the spine.
+shift both run at 100 MHz with ``scan_en`` at 1.
+
+``core_clk`` enters on the west edge in the middle channel, on M6 at y = 540.42 um, between the
+second and third rows of slices, and the chip's tree must bring it there. A trunk of SLVT buffers
+then carries it 686 um to every slice's clock pin and to four taps on the spine. ``fabric_clk``
+enters at the south end of the spine, beside the AHB-Lite slave. The insertion delay from the
+``core_clk`` pin to the middle of the registers is given below for the latest layout, and the chip's
+tree must meet the cluster pins of all twelve clusters within its own skew budget. Port budgets
+count from that mean arrival, so a chip that clocks the cluster later or earlier moves every port
+window with it.
+
+The figures are from flat timing of cluster-f7 with slice-f12 (``make flat-timing``), from the
+``core_clk`` pin to each register's clock pin, over all 164,457 registers of the spine and the
+eight slices, as that script reports them.
+
+======  ==========  ==========  ==========  =========
+corner  earliest    mean        latest      spread
+======  ==========  ==========  ==========  =========
+SS      437.7 ps    466.0 ps    497.0 ps    59.3 ps
+TT      332.6 ps    354.9 ps    382.1 ps    49.4 ps
+FF      276.8 ps    295.6 ps    321.4 ps    44.6 ps
+======  ==========  ==========  ==========  =========
+
+``fabric_clk`` reaches its 136 registers 135.2 ps after its pin at SS (91.6 ps at FF).
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted and released at any time,
 each without the other. Both are synchronized inside. The L2 side of the cluster's AXI4 port must
