@@ -919,7 +919,10 @@ hold window at FF (mean about 0.6 of SS's)        about 50    about 27
 ================================================  ==========  ==========
 
 With 8 ps of hold uncertainty, an input path needs about 35 ps of delay at FF, about 70 ps of hold
-buffers at SS, where the first tree put 150 to 300 ps on them. The clock pin's place and the
+buffers at SS, where the first tree put 150 to 300 ps on them. On the routed cluster-f7 the flat
+timing reads a mean register arrival of 466.0 ps at SS over both levels, the slice's slow view
+195.5 ps from pin to registers, and hold buffers fell from 36,700 to 9,468 in the spine and from
+20,722 to 9,379 in each slice (with the scan order by clock leaf under Test). The clock pin's place and the
 insertion delay are part of the hand-off (*Modillion-VBW integration notes*, section Clocks and
 resets).
 
@@ -1042,7 +1045,9 @@ chains                 ``scan_in`` bits       content
 1 in the spine         36                    spine, fabric_clk
 =====================  ====================  ==================================
 
-That is 37 chains. They are stitched by location after the first global placement. Clock gates are
+That is 37 chains. They are stitched by location after the first global placement, and once the
+clock tree is built each chain takes its flops again leaf by leaf of the tree, so that few scan
+links cross between leaves and need hold buffers. Clock gates are
 ICG cells behind ``vbw_clock_gate``, with the test enable on ``scan_en``, so gated clocks run
 during shift.
 
