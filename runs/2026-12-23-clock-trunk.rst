@@ -96,6 +96,39 @@ The intermediate cluster runs read, at 9_final: cluster-c1 -50.2 ps (TNS -14.5 n
 marker), cluster-c2 -43.2 ps (TNS -9.1 ns, mean 524.0 ps), cluster-c4 -53.6 ps (TNS -1.4 ns,
 mean 513.0 ps, worst on exp_out at the column ends) and cluster-c5 -53.2 ps (TNS -14.2 ns).
 
+Sign-off
+--------
+
+``signoff run signoff/vbw_slice.toml --record -j 8`` on slice-f12 (the scripts of commit 2bf2bb9)
+took 29 minutes:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed, 432 s
+         fail slew/func/SS: 2 pins over; worst exp_out_data[381] 0.1666 ns (at most 0.15), exp_out_data[494] 0.1597 ns (at most 0.15)
+   PASS  slack        36 of 36 items passed, 438 s
+   PASS  ir           2 of 2 items passed, 1133 s
+   PASS  gatesim      18 of 18 items passed, 1377 s
+   FAIL  clocks       8 of 10 items passed, 1747 s
+         fail slew/func/TT: 68.206 ps (at most 60), u_refine_cache.g_lane[15].u_lane.row_q[57]$_DFF_P_/CLK; 3 of 17850 pins over
+   SIGNOFF FAIL vbw_slice (not signed off): 26 passed; failed: clocks, electrical
+
+Its figures: setup +13.5 ps, hold +7.6 ps, clock latency 215.7 ps, port-register skew 20.3 ps
+(at most 35.45; slice-f11 40.1 ps), IR drop 0.303%, power 96.35 mW.
+
+``signoff run signoff/vbw_cluster.toml --only parasitics,slack,clocks,electrical,corners,equiv,rtl
+-j 4`` on cluster-f7 passed equiv (the spine's reordered chains included), rtl, parasitics and
+corners. Its timing reports of mode func read, at SS, setup -23.8 ps at exp_in_data[624] into
+u_slice4 and slew over the limit at 728 pins (496 slice exp_in and 220 slice exp_out pins, 14
+ahb_hrdata ports and axi_rready), and at FF hold -1.0 ps at axi_rdata[19]. Its shift-mode audit at
+SS had run for over an hour when these records were written, so the run's verdict on slack,
+clocks and electrical is not recorded here.
+
+``make flat-timing`` on both (3.5 minutes) read setup -21.5 ps at SS in mode func on 351
+column-end port paths (cluster-f6: -65.1 ps, 1,119), slice to slice +57.3 ps, hold met at every
+corner (+8.2 ps at FF), a mean register arrival of 466.0 ps at SS (spine 462.9 ps), and clock
+slew of 70.5 ps at TT at the slice pin that the slice's own run names.
+
 Open
 ----
 
