@@ -29,28 +29,38 @@ verdict() {
   [[ $line == "SIGNOFF PASS"* ]] || echo "OPEN $name" >> "$out/results.txt"
 }
 
-# Layouts
+# Layouts: the slice first, since the cluster places its views
 check slice-flow make slice
-check cluster-flow make cluster
 
-# Sign-off, the slice first, since the cluster's check of levels reads the slice's run
-check slice-signoff signoff run signoff/vbw_slice.toml
+# The slice's sign-off run reads only the slice's layout, so it runs beside the cluster's flow.
+# The cluster's check of levels then reads the slice's finished run.
+check slice-signoff signoff run signoff/vbw_slice.toml -j 7 --record &
+slice_run=$!
+check cluster-flow make cluster
+wait "$slice_run"
 verdict slice-signoff
-check cluster-signoff signoff run signoff/vbw_cluster.toml
+
+# The cluster's sign-off run, with the project's own checks beside it: those read the flow's layouts
+# and views, which are all built by now, and write only under their own folders.
+check cluster-signoff signoff run signoff/vbw_cluster.toml -j 12 --record &
+cluster_run=$!
+{
+  check slice-floorplan make slice-check
+  check cluster-floorplan make cluster-check
+  check scan-slice make scan-slice
+  check scan-cluster make scan-cluster
+  check flat-timing make flat-timing
+  check fourstate make fourstate
+  check equiv make equiv
+} &
+own_checks=$!
+wait "$own_checks"
+wait "$cluster_run"
 verdict cluster-signoff
 
 # IR maps at 1.25 times peak power, from each run's pin voltages
 check slice-ir-map make slice-ir-map
 check cluster-ir-map make cluster-ir-map
-
-# The project's own checks
-check slice-floorplan make slice-check
-check cluster-floorplan make cluster-check
-check scan-slice make scan-slice
-check scan-cluster make scan-cluster
-check flat-timing make flat-timing
-check fourstate make fourstate
-check equiv make equiv
 
 passed=$(grep -c '^PASS' "$out/results.txt")
 failed=$(grep -c '^FAIL' "$out/results.txt")
