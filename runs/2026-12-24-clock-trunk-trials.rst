@@ -1,0 +1,73 @@
+=====================================
+Clock trunk trials (cluster-t1 to t3)
+=====================================
+
+Three trials on the cluster's clock trunk, against the review findings DR-24 (slew at the slice
+taps) and DR-25 (the routed trunk's halves differ). Each is cluster-f9's scripts with one change,
+built with ``make cluster-final`` at 8 threads in a worktree of its own, on slice-f13. None of them
+is merged: the release run signs off cluster-f9, and a change to the trunk needs a whole sign-off
+run of its own. The figures are the flow's own reports (``reports/9_final.txt``, and the max-slew
+violators of a timing session on ``9_final`` with its SPEF at SS and FF), not sign-off.
+
+Cause of the asymmetry
+----------------------
+
+The trunk's wires carry a non-default rule (0.12 um on M4 and M5, 0.16 um on M6, double spacing),
+but the rule keeps M2 and M3 at their least width and the routers may use them. On cluster-f8 the
+south pair net, which runs from the south pair node at y 299 um to the row taps at y 432 and 166 um,
+took 57 um of M3 in 11 jogs between y 166 and 231 um, where the south of the spine is crowded; the
+north pair net took 1 um. Its extraction read 4,385 ohm against the north's 2,314 ohm (DR-25), and
+the tap at the end of that stretch (row 3) read the worst slew, 94.1 ps at SS. Cluster-f9 repeats it
+with 38 um of M3 on the same net (65.4 fF against the north's 56.5 fF).
+
+Trials
+------
+
+cluster-t1
+  The trunk's nets are held to M4 to M6 in both routers (``hook clock_trunk`` in
+  ``flow/vbw_cluster/clock.tcl``, and the router's own per-net layer command in the tools'
+  hook). The south pair net keeps 2 um of M3, and both halves extract alike. The taps' slews fall
+  from 96.3 / 76.0 / 61.0 ps to 72.8 / 72.7 / 64.1 / 61.2 ps: even, but still over the SDC's
+  60 ps on clock paths, since each pair node drives 266 um of trunk with four inputs at its ends.
+  The port registers' spread at SS narrows from -355.4 / +28.5 to -355.8 / +18.3 ps about the
+  mean.
+cluster-t2
+  t1 with a trunk segment of 100 um in place of 140, so each branch from a pair node to a row gets
+  a repeater, and each half from the centre to a pair node gets two. Every tap's slew falls under
+  60 ps; only the two entry pins stay over (DR-23). The trunk has 20 buffers in place of 14, and
+  the mean register arrival at SS rises by 27.3 ps in the flow's report, with 1,644 more cells.
+cluster-t3
+  t1 with the trunk's rule at the third width of the layers' width tables (0.216 um on M4 and M5,
+  0.288 um on M6), which would lower the wires' resistance without a stage more. Judged at global
+  route and stopped there: the clock stage balances the taps on an estimate that does not see the
+  width, and the wider wires move the slices' arrival against the spine's. After repair, setup
+  read -19.4 ps at SS and hold -12.7 ps at FF with 52 ends, against +22.1 and +7.5 ps for
+  cluster-f9 at the same stage.
+
+================================ ============ ============ ============ ===================
+Figure (flow, final stage)       cluster-f9   cluster-t1   cluster-t2   cluster-t3
+================================ ============ ============ ============ ===================
+Setup WNS at SS (ps)             +40.2        +31.8        +30.2        -19.4 (global route)
+Hold WNS at FF (ps)              +8.1         +8.5         +8.0         -12.7 (global route)
+Cells                            97,194       97,134       98,838       stopped
+Slew violations (SDC, 60 ps on   8            10           2            15 (global route)
+clock paths)
+Entry buffer input slew at SS    119.9        121.7        123.1        not routed
+Worst tap input slew at SS       96.3         72.8         under 60     not routed
+Mean register arrival at SS      508.6        508.0        535.9        not routed
+Trunk buffers                    14           14           20           14
+================================ ============ ============ ============ ===================
+
+Findings
+--------
+
+* The layer hold (t1) is the fix for DR-25's cause at no cost in insertion delay, and should go
+  with whichever tap fix is taken.
+* The shorter segment (t2) is the fix for DR-24, at two stages more and 27 ps of insertion at SS,
+  which moves the mean register arrival further from the plan's aim of 500 ps.
+* The wider rule (t3) needs the clock stage to balance on width-aware wire values before it can be
+  judged; that goes with DR-26 (balancing on extracted arrivals).
+* DR-23 (the entry) is untouched by all three: it needs rows and supply at the channel's west end
+  beside the pin. The channel lies inside the slices' grid halos, which also cut the port bands'
+  one-track M5 columns, so opening the halo there brings those columns into the channel too; the
+  next attempt has to keep them out.
