@@ -1,12 +1,13 @@
 =====================================
-Clock trunk trials (cluster-t1 to t3)
+Clock trunk trials (cluster-t1 to t4)
 =====================================
 
-Three trials on the cluster's clock trunk, against the review findings DR-24 (slew at the slice
-taps) and DR-25 (the routed trunk's halves differ). Each is cluster-f9's scripts with one change,
+Four trials on the cluster's clock trunk, against the review findings DR-23 (the entry's slew),
+DR-24 (slew at the slice taps) and DR-25 (the routed trunk's halves differ). Each is cluster-f9's scripts with one change,
 built with ``make cluster-final`` at 8 threads in a worktree of its own, on slice-f13. None of them
 is merged: the release run signs off cluster-f9, and a change to the trunk needs a whole sign-off
-run of its own. The figures are the flow's own reports (``reports/9_final.txt``, and the max-slew
+run of its own. The last, cluster-t4, stands on branch ``clock-entry`` as two commits, one in
+``tools/`` and one in ``flow/``. The figures are the flow's own reports (``reports/9_final.txt``, and the max-slew
 violators of a timing session on ``9_final`` with its SPEF at SS and FF), not sign-off.
 
 Cause of the asymmetry
@@ -44,19 +45,36 @@ cluster-t3
   read -19.4 ps at SS and hold -12.7 ps at FF with 52 ends, against +22.1 and +7.5 ps for
   cluster-f9 at the same stage.
 
-================================ ============ ============ ============ ===================
-Figure (flow, final stage)       cluster-f9   cluster-t1   cluster-t2   cluster-t3
-================================ ============ ============ ============ ===================
-Setup WNS at SS (ps)             +40.2        +31.8        +30.2        -19.4 (global route)
-Hold WNS at FF (ps)              +8.1         +8.5         +8.0         -12.7 (global route)
-Cells                            97,194       97,134       98,838       stopped
-Slew violations (SDC, 60 ps on   8            10           2            15 (global route)
+cluster-t4
+  t2 with the trunk's first buffer beside the pin (DR-23). Seven rows of 10.8 um stand at the
+  middle channel's west end around the pin's height, 3.9 um or more from either slice. The
+  slices' grid halo towards the middle channel goes from 5 to 1 um, as towards the port bands, so
+  the spine's grid reaches the channel: two M6 strap pairs cross it, with M5 straps between them
+  that feed the rows' rails. The port bands' one-track M5 columns also reach the channel then,
+  where each would end on a strap's far edge (the V5.M5.EN.1 pattern that the band supply's M6 offset was chosen to avoid), so a step
+  after the grid is built removes those 116 pieces and their 232 vias, and the grid check still
+  finds every shape of VDD and VSS connected. A BUFx16f stands in the entry rows (at 3.08,
+  540.54 um) and drives the old entry buffer over 161 um of M6 on the trunk's rule; the chip's
+  driver now charges 2 um. The rows hold that buffer, 14 taps and fill, and nothing else.
+
+================================ ============ ============ ============ ============ ============
+Figure (flow, final stage)       cluster-f9   cluster-t1   cluster-t2   cluster-t3   cluster-t4
+================================ ============ ============ ============ ============ ============
+Setup WNS at SS (ps)             +40.2        +31.8        +30.2        -19.4 (1)    +46.8
+Hold WNS at FF (ps)              +8.1         +8.5         +8.0         -12.7 (1)    +7.0
+Cells                            97,194       97,134       98,838       stopped      96,502
+Slew violations (SDC, 60 ps on   8            10           2            15 (1)       0
 clock paths)
-Entry buffer input slew at SS    119.9        121.7        123.1        not routed
-Worst tap input slew at SS       96.3         72.8         under 60     not routed
-Mean register arrival at SS      508.6        508.0        535.9        not routed
-Trunk buffers                    14           14           20           14
-================================ ============ ============ ============ ===================
+Entry buffer input slew (ps)     119.9        121.7        123.1        not routed   44.0
+Worst tap input slew (ps)        96.3         72.8         under 60     not routed   27.7
+Mean register arrival at SS (ps) 508.6        508.0        535.9        not routed   501.5
+Port registers about the mean    -355.4 /     -355.8 /     -384.0 /     not routed   -369.1 /
+at SS (ps)                       +28.5        +18.3        +13.8                     +6.7
+Trunk buffers                    14           14           20           14           21
+Router violations, overflow      0, 0         0, 0         0, 0         not routed   0, 0
+================================ ============ ============ ============ ============ ============
+
+(1) at global route, after repair. Slews are the largest of the SS and FF sessions.
 
 Findings
 --------
@@ -67,7 +85,11 @@ Findings
   which moves the mean register arrival further from the plan's aim of 500 ps.
 * The wider rule (t3) needs the clock stage to balance on width-aware wire values before it can be
   judged; that goes with DR-26 (balancing on extracted arrivals).
-* DR-23 (the entry) is untouched by all three: it needs rows and supply at the channel's west end
-  beside the pin. The channel lies inside the slices' grid halos, which also cut the port bands'
-  one-track M5 columns, so opening the halo there brings those columns into the channel too; the
-  next attempt has to keep them out.
+* The entry buffer beside the pin (t4) removes the last two clock-path slews. Its input now rises
+  in 18 ps where the old entry buffer's took 120, so that buffer's own delay falls by more than
+  the new stage costs: the mean register arrival at SS is 7.1 ps below cluster-f9's with three
+  stages more, setup gains 6.6 ps and the port registers' late spread falls from +28.5 to
+  +6.7 ps. Hold loses 1.1 ps and 692 cells go.
+* t4 is not signed off. Its grid change in the middle channel (the M6 straps 1 um from the slices,
+  and the removed column pieces) needs sign-off's DRC, LVS, grid and IR checks, and the clock
+  change its clocks, slack and electrical checks, in a whole run with the slices' run beside it.

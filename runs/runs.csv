@@ -82,3 +82,4 @@ cluster-f9,2026-12-24,7b6ab69,16,final,40.2,0.0,8.1,0,0,16053,97194,2026-12-24-e
 cluster-t1,2026-12-24,unhashed,16,final,31.8,0.0,8.5,0,0,16061,97134,2026-12-24-clock-trunk-trials.rst,"cluster-f9 with the trunk's nets held to M4-M6 in both routers; tap slews 61.2-72.8 ps (f9: 61.0-96.3); not merged"
 cluster-t2,2026-12-24,unhashed,16,final,30.2,0.0,8.0,0,0,16208,98838,2026-12-24-clock-trunk-trials.rst,"t1 with a 100 um trunk segment; only the two entry slews left; mean register arrival at SS +27.3 ps; not merged"
 cluster-t3,2026-12-24,unhashed,16,global route,-19.4,-601.9,-12.7,,,16120,98064,2026-12-24-clock-trunk-trials.rst,"t1 with the trunk's rule at 0.216 um (M4, M5) and 0.288 um (M6); taps balanced on an estimate blind to width; stopped at global route"
+cluster-t4,2026-12-24,unhashed,16,final,46.8,0.0,7.0,0,0,15836,96502,2026-12-24-clock-trunk-trials.rst,"t2 with entry rows and a pin buffer at the middle channel's west end (grid halo 1 um there, band columns removed from that channel); no clock-path slew; mean register arrival at SS 501.5 ps; branch clock-entry, not merged, no sign-off"
