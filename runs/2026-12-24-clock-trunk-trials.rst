@@ -76,6 +76,29 @@ Router violations, overflow      0, 0         0, 0         0, 0         not rout
 
 (1) at global route, after repair. Slews are the largest of the SS and FF sessions.
 
+Cluster-t4 beyond the flow
+--------------------------
+
+In the same worktree, ``make cluster`` wrote and read back every view of cluster-t4 (LEF, GDS with
+the slices merged, Liberty at each corner against the layout, netlists, SPEF, SDC), and ``make
+cluster-check`` passes once the floorplan check lets cells stand in the entry rows, which the branch
+also carries; its turned-slice case still fails as it should. ``make flat-timing`` passes at SS,
+TT and FF in both modes:
+
+=================================== ========================= =========================
+Flat timing (func)                  cluster-f9 (release       cluster-t4
+                                    build)
+=================================== ========================= =========================
+Setup at SS / hold at FF (ps)       +9.1 / +8.1               +9.1 / +7.0
+Column ends, setup at SS (ps)       +39.8                     +44.1
+Register arrival at SS: least,      442.9, 486.1, 529.8,      448.1, 482.8, 519.5,
+mean, most, spread (ps)             86.9                      71.4
+Register arrival spread at TT / FF  72.7 / 66.5               58.0 / 53.0
+(ps)
+=================================== ========================= =========================
+
+The worst setup path at SS lies inside a slice in both, so it does not move.
+
 Findings
 --------
 
