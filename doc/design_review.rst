@@ -244,18 +244,24 @@ that layout's netlist and parasitics without derates.
        sees 122.9 ps of slew at SS and 66.0 ps at FF, over the SDC's 60 ps limit on clock paths.
        That driver reaches about 75 um within 60 ps at SS.
      - high
-     - Open. An entry buffer within about 70 um of the pin needs rows and a supply in the channel's
-       west end, which the plain channel does not have. The miss stands in the cluster's
-       electrical row.
-     - sign-off electrical at the cluster (cluster-f7, open)
+     - Open in the signed-off layout. An entry buffer within about 70 um of the pin needs rows and
+       a supply in the channel's west end, which the plain channel does not have. Trial
+       cluster-t4 (branch ``clock-entry``) puts seven entry rows there, lets the grid into the
+       middle channel through a 1 um halo and places a BUFx16f beside the pin: its input slew is
+       18 ps and the old entry buffer's 44 ps. Not signed off. Sign-off's electrical check passes
+       on cluster-f8; the 60 ps is the project's SDC limit on clock paths.
+     - flow timing of cluster-t4 (runs/2026-12-24-clock-trunk-trials.rst); sign-off electrical
+       at the cluster (cluster-f8, pass)
    * - DR-24
      - Each pair node drives 266 um of trunk and four inputs on one net, and the spine taps' delay
        buffers stood beside the pair node. Slice tap inputs read 67 to 113 ps of slew at SS, and the
        repeater inputs 62 ps.
      - medium
-     - The delay buffer now stands beside its tap (cluster-f7). Branch buffers at the pair nodes,
-       or a trunk segment of at most 100 um, remain to be tried, at one more stage of delay.
-     - sign-off electrical at the cluster (cluster-f7, open)
+     - The delay buffer now stands beside its tap (cluster-f7). A trunk segment of 100 um (trial
+       cluster-t2) brings every tap's input under 60 ps at two stages more; with the entry fix of
+       DR-23 (cluster-t4) the taps read 23 to 28 ps and the mean register arrival at SS is 7 ps
+       below cluster-f9's. Not signed off.
+     - flow timing of cluster-t2 and t4 (runs/2026-12-24-clock-trunk-trials.rst)
    * - DR-25
      - Routed, the H-tree is not symmetric. The south pair net extracts at 57.0 fF and 4,385 ohm
        against 49.1 fF and 2,314 ohm in the north, so the slice pins arrive at 273.7 to 304.9 ps at
@@ -263,10 +269,13 @@ that layout's netlist and parasitics without derates.
        wire, reads them all within 4.4 ps. Row 3's export output registers then sit about 17 ps
        after the cluster's mean on top of their own offset in the slice.
      - high
-     - Open. The pin and tap delays are chosen on the estimate. The fix is to route the trunk
-       first at its width with a symmetric path and balance the rows on extracted arrivals in the
-       ECO step.
-     - sign-off clocks and flat timing at the cluster (cluster-f7)
+     - Cause found: the trunk's rule keeps M2 and M3 at their least width, and the south pair
+       net took 57 um of M3 through the crowded south of the spine (38 um on cluster-f9). Holding
+       the trunk's nets to M4-M6 in both routers (trial cluster-t1) gives both halves the same
+       wires and the taps even slews. Balancing on extracted arrivals is still not done. Not
+       signed off.
+     - flow timing of cluster-t1 (runs/2026-12-24-clock-trunk-trials.rst); sign-off clocks
+       and flat timing at the cluster (cluster-f7)
    * - DR-26
      - The balancing buffers are chosen on the estimate, which puts the slice pins about 50 ps
        later than routing does. The buffers before each spine tap and each slice pin raise the
