@@ -99,6 +99,33 @@ Register arrival spread at TT / FF  72.7 / 66.5               58.0 / 53.0
 
 The worst setup path at SS lies inside a slice in both, so it does not move.
 
+The slice's corridor columns on their tracks (slice-t1, cluster-t5)
+-------------------------------------------------------------------
+
+The slice's one-track M5 columns in its export corridor stand 12 nm west of their tracks in
+slice-f13 (each column's centre 36 nm past a track on the 48 nm pitch, read from ``3_grid``),
+because the slice's grid script took half the column's width off the stripe offset, which already
+counts to the stripe's centre. Branch ``clock-entry`` also carries that fix; the 52 columns then
+stand on their tracks and the grid check finds every shape connected. Figures from the flow:
+
+================================ ================= =================
+Figure (flow, final stage)       slice-f13         slice-t1
+================================ ================= =================
+Setup WNS at SS / hold at FF     +9.1 / +8.6       +12.9 / +6.7
+(ps)
+Cells                            74,208            75,921
+Slice insertion delay at SS,     221.0 (183.7 to   234.0 (188.9 to
+earliest to latest register (ps) 258.3)            279.0)
+Router violations, overflow      0, 0              0, 0
+================================ ================= =================
+
+The change moves no cell by design, but the placement and the tree that follow it differ, and the
+slice's tree came out 13 ps deeper, with 1,713 more cells. Cluster-t5, which is cluster-t4 on
+slice-t1, balances the spine to that deeper slice: the mean register arrival at SS is 526.6 ps in
+the flow's report (cluster-t4: 501.5), setup +7.9 ps and hold +7.6 ps, 98,696 cells, no router
+violation. The fix is right as geometry; its cost in this draw is the slice's tree, which the next
+run should look at before both go in together.
+
 Findings
 --------
 

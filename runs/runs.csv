@@ -83,3 +83,5 @@ cluster-t1,2026-12-24,unhashed,16,final,31.8,0.0,8.5,0,0,16061,97134,2026-12-24-
 cluster-t2,2026-12-24,unhashed,16,final,30.2,0.0,8.0,0,0,16208,98838,2026-12-24-clock-trunk-trials.rst,"t1 with a 100 um trunk segment; only the two entry slews left; mean register arrival at SS +27.3 ps; not merged"
 cluster-t3,2026-12-24,unhashed,16,global route,-19.4,-601.9,-12.7,,,16120,98064,2026-12-24-clock-trunk-trials.rst,"t1 with the trunk's rule at 0.216 um (M4, M5) and 0.288 um (M6); taps balanced on an estimate blind to width; stopped at global route"
 cluster-t4,2026-12-24,unhashed,16,final,46.8,0.0,7.0,0,0,15836,96502,2026-12-24-clock-trunk-trials.rst,"t2 with entry rows and a pin buffer at the middle channel's west end (grid halo 1 um there, band columns removed from that channel); no clock-path slew; mean register arrival at SS 501.5 ps; branch clock-entry, not merged, no sign-off"
+slice-t1,2026-12-24,unhashed,16,final,12.9,0.0,6.7,0,0,12285,75921,2026-12-24-clock-trunk-trials.rst,"slice-f13 with its corridor columns on their M5 tracks (they stood 12 nm west); slice tree 13 ps deeper in this draw; branch clock-entry, no sign-off"
+cluster-t5,2026-12-24,unhashed,16,final,7.9,0.0,7.6,0,0,15581,98696,2026-12-24-clock-trunk-trials.rst,"cluster-t4 on slice-t1; mean register arrival at SS 526.6 ps in the flow's report; branch clock-entry, no sign-off"
