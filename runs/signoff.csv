@@ -4,35 +4,31 @@ vbw_cluster,bench_peak_from_ns,1672.89
 vbw_cluster,bench_peak_to_ns,1854.39
 vbw_cluster,bench_quads_per_kcycle,998
 vbw_cluster,bench_refine_quads_per_kcycle,500
-vbw_cluster,cell_area_um2,17777.9
+vbw_cluster,cell_area_um2,16052.6
 vbw_cluster,core_area_um2,449762
 vbw_cluster,die_area_um2,458508
 vbw_cluster,excepted_endpoints,862
 vbw_cluster,exceptions,11
-vbw_cluster,hold_slack_ns,0.003543
+vbw_cluster,hold_slack_ns,0.007918
 vbw_cluster,max_delays_ns,12.709
 vbw_cluster,period_ns,0.709
-vbw_cluster,power_mw,827.641
-vbw_cluster,setup_slack_ns,-0.069034
-vbw_cluster,synth_cells,49217
+vbw_cluster,power_mw,803.977
+vbw_cluster,setup_slack_ns,0.037316
+vbw_cluster,synth_cells,49341
 vbw_cluster,timed_endpoints,103942
-vbw_cluster,wire_length_um,2.26232e+06
+vbw_cluster,wire_length_um,2.2839e+06
 vbw_slice,bench_cycles,10666
 vbw_slice,bench_peak_from_ns,1697.7
 vbw_slice,bench_peak_to_ns,1879.2
 vbw_slice,cell_area_um2,12209.1
-vbw_slice,clock_skew_ns,0.050529
-vbw_slice,clock_slew_ps,49.5
 vbw_slice,core_area_um2,40533.6
 vbw_slice,die_area_um2,40981.8
 vbw_slice,excepted_endpoints,0
 vbw_slice,exceptions,2
 vbw_slice,hold_slack_ns,0.008287
-vbw_slice,ir_drop_pct,0.259
 vbw_slice,period_ns,0.709
-vbw_slice,port_skew_ns,0.028124
 vbw_slice,power_mw,94.5625
-vbw_slice,setup_slack_ns,0.015600
+vbw_slice,setup_slack_ns,0.0156
 vbw_slice,synth_cells,51354
 vbw_slice,timed_endpoints,76942
 vbw_slice,wire_length_um,915581
