@@ -11,9 +11,10 @@ what the chip team needs to place, clock, power and connect the twelve copies. T
 and registers are specified in *Modillion-VBW ports and registers*, and the floorplan, budgets and
 power are derived in *Modillion-VBW specification*.
 
-The design is not signed off. The misses that stand open are listed under Known misses. Each
-figure below names the run that made it, and a release sign-off run of the current layouts will
-replace the older ones. Figures that rest on the SRAM's typical-only model or on its power
+Both levels are signed off: release 1.0 (commit 1bdf6b1, ``make signoff`` from a clean checkout)
+ended SIGNOFF PASS for the slice and for the cluster, and the project's own checks passed. Each
+figure below names the run that made it; where a figure comes from an earlier run of the same
+layout, the release run read the same value unless a row says otherwise. Figures that rest on the SRAM's typical-only model or on its power
 estimates are marked as estimates.
 
 
@@ -417,7 +418,8 @@ estimated 78 mW a slice and 664 mW for the cluster.
 
 The IR limits are set at 1.25 times peak power, which is 1,034.6 mW for the cluster and 120.4 mW
 for a slice (derived from the figures above). Sign-off takes power only over the worst window, so
-no average over the whole workload run has been measured, and cluster-f7 has had no power run.
+no average over the whole workload run has been measured. Release 1.0 read 803.98 mW for the cluster
+and 94.56 mW for a slice at their peak windows.
 
 
 Power grid, bumps and IR drop
@@ -461,18 +463,21 @@ linear in power, so at the peak workload's own power, where sign-off measures it
      - 0.36%
      - 0.259%
      - whole sign-off run of slice-f13
-   * - cluster, worst cell (port bands)
+   * - cluster, worst cell (the slices' supply pins)
      - 2.04%
-     - 3.80% on VDD, 3.83% on VSS
-     - whole sign-off run of cluster-f6
-   * - cluster, at the slices' supply pins
+     - 12.8 mV (1.831%) on VDD at u_slice0, 10.7 mV (1.534%) on VSS at u_slice7
+     - release 1.0, cluster sign-off (cluster-f9)
+   * - cluster, port bands
      - 2.04%
-     - 13.2 mV (1.89%)
-     - whole sign-off run of cluster-f5
+     - below the slices' pins since the port-band supply (3.80% and 3.83% on cluster-f6)
+     - release 1.0; cluster-f6
 
-The IR map at 1.25 times peak (``make cluster-ir-map``) reads 4.753% on VDD and 4.785% on VSS for
-cluster-f6 at the same port-band cells, against the cluster's 2.55%. The drop figures are
-estimates, because they rest on the SRAM power estimates. No IR run has been made on cluster-f7.
+The IR maps at 1.25 times peak (``make cluster-ir-map``, ``runs/2026-12-24-cluster-f9-ir-vdd.png``
+and ``-vss.png``) read 16.02 mV (2.289%) on VDD at (82.07, 938.68) um and 13.42 mV (1.917%) on VSS
+at (342.31, 140.39) um, against the cluster's 2.55% at that power; the slice's read 0.323% and
+0.285% against 0.45%. The peak window is 1,672.89 to 1,854.39 ns of the cluster bench's workload
+test, at 803.98 mW (756.50 mW of it in the eight slices at their own run's 94.56 mW each). The drop
+figures are estimates, because they rest on the SRAM power estimates.
 
 
 Scan
@@ -604,29 +609,14 @@ estimates.
 Known misses
 ============
 
-These are the rows of the sign-off's pending list, each with its figure and the run that gave it.
-The slice is signed off (SIGNOFF PASS in the whole run on slice-f13). The last whole run of the
-cluster is on cluster-f8, in which every other check that finished passed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 52 32
-
-   * - Check
-     - Figure
-     - Run and cause
-   * - cluster IR
-     - Static drop at peak power of 26.6 mV (3.80%) on VDD at ``input502`` (88.53, 1069.74) um and
-       26.8 mV (3.83%) on VSS at ``output3397`` (87.94, 8.91) um, at most 2.04%. The run on
-       cluster-f8 read 2.99% and 2.93% in the south band with the slices counted at 0 mW, which
-       is not a valid figure. At the slices' supply pins the drop was 13.2 mV (1.89%) on
-       cluster-f5.
-     - Whole run on cluster-f6 (estimate). The worst cells are the port buffers in the bands over
-       the export corridors. The port-band supply of cluster-f9 brings the worst band cell to
-       11.0 mV in a grid analysis of the placed layout, which is not sign-off, and leaves the
-       slices' pins at 13.4 mV (1.91%).
+The sign-off's pending list is empty: release 1.0 signed off both levels with no open item.
 
 The clock trunk also has open findings that are not sign-off misses. The routed trunk's halves
 differ, so the rows' slice pins spread over 31 ps at SS where the estimate reads them within
 4.4 ps, and the balancing buffers are chosen on that estimate (*Modillion-VBW design review*,
 DR-25 and DR-26).
+In the flow's own timing of the signed-off cluster, 8 clock-path pins miss the SDC's 60 ps
+clock-path limit (the clock port's wire to the entry buffer, 119.9 ps at SS, and the slice taps'
+inputs, 61.0 to 96.3 ps); sign-off's slew limit of 150 ps holds there. The cause of the halves'
+difference is a stretch of M3 on the south pair net; a trial layout that fixes these findings
+(entry rows beside the pin, a shorter trunk segment, the trunk held to M4-M6) is not signed off yet.
