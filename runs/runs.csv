@@ -78,7 +78,7 @@ slice-k5,2026-12-24,unhashed,16,final,7.0,0.0,8.7,0,0,12392,76302,2026-12-24-exp
 slice-f13,2026-12-24,1f6363f,16,final,9.1,0.0,8.6,0,0,12209,74208,2026-12-24-export-buffers.rst,"export pin buffers and 20 ps of extra hold on exp_in; 8,445 hold buffers (slice-f12: 9,379); TT clock slew 45.8 ps in a typical-only session"
 cluster-f8,2026-12-24,aa16cc6,16,final,39.0,0.0,9.0,0,0,16190,97335,2026-12-24-export-buffers.rst,"on slice-f13, output port buffers at their ports; flow slews 8 (cluster-f7: 753); flat timing passes at every corner and mode, mean register arrival 487.5 ps at SS"
 cluster-i1,2026-12-24,unhashed,16,final,-38.6,-2455.0,8.8,0,0,15737,98919,2026-12-24-cluster-ir-bands.rst,"cluster-f7's scripts with M5 columns over the corridors' port bands and the spine's M6 straps through the bands; grid analysis (not sign-off) worst band cell 11.0 mV VDD, slices' pins 13.4 mV; sign-off ir stopped by the memory limit"
-cluster-f9,2026-12-24,7b6ab69,16,final,40.2,0.0,8.1,0,0,16053,97194,2026-12-24-export-buffers.rst,"cluster-f8 with the port-band supply, built by the CI rehearsal; flow slews 8 (trunk entry and slice taps); no sign-off run"
+cluster-f9,2026-12-24,7b6ab69,16,final,40.2,0.0,8.1,0,0,16053,97194,2026-12-24-export-buffers.rst,"cluster-f8 with the port-band supply; flow slews 8 (trunk entry and slice taps); SIGNOFF PASS in release 1.0 (2026-12-24-release-1.0.rst)"
 cluster-t1,2026-12-24,unhashed,16,final,31.8,0.0,8.5,0,0,16061,97134,2026-12-24-clock-trunk-trials.rst,"cluster-f9 with the trunk's nets held to M4-M6 in both routers; tap slews 61.2-72.8 ps (f9: 61.0-96.3); not merged"
 cluster-t2,2026-12-24,unhashed,16,final,30.2,0.0,8.0,0,0,16208,98838,2026-12-24-clock-trunk-trials.rst,"t1 with a 100 um trunk segment; only the two entry slews left; mean register arrival at SS +27.3 ps; not merged"
 cluster-t3,2026-12-24,unhashed,16,global route,-19.4,-601.9,-12.7,,,16120,98064,2026-12-24-clock-trunk-trials.rst,"t1 with the trunk's rule at 0.216 um (M4, M5) and 0.288 um (M6); taps balanced on an estimate blind to width; stopped at global route"
