@@ -1,7 +1,7 @@
-// Summary cache: four banks of 256 records, an eight-entry write buffer in front of them, and the bypass.
-// New records wait in the buffer and drain, one a cycle, into any bank that is not being read, so a
-// quad's record is visible from the buffer as soon as it is written. A quad reserves its entry
-// before its lookup, so an insert always finds room.
+// Summary cache: four banks of 256 records, a write buffer in front of them, and the bypass.
+// New records wait in the buffer and drain into banks that are not being read, up to two a cycle
+// (one into bank 0 or 1, one into bank 2 or 3), so a quad's record is visible from the buffer as
+// soon as it is written. A quad reserves its entry before its lookup, so an insert always finds room.
 module vbw_summary_cache
   import vbw_slice_pkg::*;
 (
@@ -31,24 +31,31 @@ module vbw_summary_cache
   output logic [127:0] bank_rdata [4]
 );
 
-  logic [7:0]   entry_valid;
-  logic [9:0]   entry_index [8];
-  record_t      entry_record [8];
-  logic [7:0]   entry_clk;
+  // At one record-writing quad a cycle, five entries are always counted (the reservations of Q2
+  // to Q5 and the record that drains), and the other five take records whose bank is being read.
+  localparam int ENTRIES = 10;
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
 
-  logic [7:0]   read_match;
-  logic [7:0]   insert_match;
-  logic         coalesce;
-  logic [7:0]   free_first;
-  logic [7:0]   insert_slot;
-  logic         read_hit;
-  record_t      read_hit_record;
+  logic [ENTRIES-1:0] entry_valid;
+  logic [9:0]         entry_index [ENTRIES];
+  record_t            entry_record [ENTRIES];
+  logic [ENTRIES-1:0] entry_clk;
 
-  logic [7:0]   drained;
-  logic         drain_valid;
-  record_t      drain_record;
-  logic [9:0]   drain_index;
-  logic [3:0]   bank_read;
+  logic [ENTRIES-1:0] read_match;
+  logic [ENTRIES-1:0] insert_match;
+  logic               coalesce;
+  logic [ENTRIES-1:0] free_first;
+  logic [ENTRIES-1:0] insert_slot;
+  logic               read_hit;
+  record_t            read_hit_record;
+
+  logic [ENTRIES-1:0] drained;
+  logic [ENTRIES-1:0] pair_drained [2];
+  logic [1:0]         drain_valid;
+  record_t            drain_record [2];
+  logic [9:0]         drain_index [2];
+  logic [1:0]         drain_count;
+  logic [3:0]         bank_read;
 
   logic [3:0]   bank_enable;
   logic [3:0]   bank_write;
@@ -59,14 +66,15 @@ module vbw_summary_cache
   record_t      hit_record_q;
   logic [1:0]   bank_q;
   logic         lookup_clk;
-  logic [3:0]   avail;
+  logic [COUNT_BITS-1:0] avail;
 
-  function automatic logic [7:0] first_one(input logic [7:0] bits);
-    logic [7:0] pick;
+  function automatic logic [ENTRIES-1:0] first_one(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] pick;
     pick = '0;
-    for (int i = 7; i >= 0; i--) begin
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (bits[i]) begin
-        pick = 8'b1 << i;
+        pick = '0;
+        pick[i] = 1'b1;
       end
     end
     return pick;
@@ -75,7 +83,7 @@ module vbw_summary_cache
   // buffer search
   always_comb begin
     read_hit_record = '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       read_match[i]   = entry_valid[i] && entry_index[i] == read_index;
       insert_match[i] = entry_valid[i] && entry_index[i] == insert_index;
       if (read_match[i]) begin
@@ -90,32 +98,37 @@ module vbw_summary_cache
   assign free_first  = first_one(~entry_valid);
   assign insert_slot = coalesce ? insert_match : free_first;
 
-  // drain: one entry a cycle into a bank that is not read
+  // drain: one record into each bank pair, into a bank that is not read
   always_comb begin
-    logic [7:0] candidates;
     for (int b = 0; b < 4; b++) begin
       bank_read[b] = read_valid && read_index[9:8] == 2'(b);
     end
-    for (int i = 0; i < 8; i++) begin
-      candidates[i] = entry_valid[i] && !bank_read[entry_index[i][9:8]];
-    end
-    if (|direct_enable) begin
-      candidates = '0;
-    end
-    drained = first_one(candidates);
-    drain_record = '0;
-    drain_index  = '0;
-    for (int i = 0; i < 8; i++) begin
-      if (drained[i]) begin
-        drain_record = drain_record | entry_record[i];
-        drain_index  = drain_index | entry_index[i];
+    drained = '0;
+    for (int pair = 0; pair < 2; pair++) begin
+      logic [ENTRIES-1:0] candidates;
+      for (int i = 0; i < ENTRIES; i++) begin
+        candidates[i] = entry_valid[i] && entry_index[i][9] == 1'(pair) && !bank_read[entry_index[i][9:8]];
       end
+      if (|direct_enable) begin
+        candidates = '0;
+      end
+      pair_drained[pair] = first_one(candidates);
+      drain_valid[pair] = |candidates;
+      drain_record[pair] = '0;
+      drain_index[pair] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (pair_drained[pair][i]) begin
+          drain_record[pair] = drain_record[pair] | entry_record[i];
+          drain_index[pair] = drain_index[pair] | entry_index[i];
+        end
+      end
+      drained = drained | pair_drained[pair];
     end
-    drain_valid = |candidates;
+    drain_count = 2'(drain_valid[0]) + 2'(drain_valid[1]);
   end
 
   // entries
-  for (genvar i = 0; i < 8; i++) begin : g_entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     vbw_clock_gate u_gate (
       .clk       (clk),
       .enable    (insert_valid && insert_slot[i]),
@@ -139,17 +152,18 @@ module vbw_summary_cache
     if (rst) begin
       entry_valid <= '0;
     end else begin
-      entry_valid <= (entry_valid & ~drained) | (insert_valid ? insert_slot : 8'b0);
+      entry_valid <= (entry_valid & ~drained) | (insert_valid ? insert_slot : '0);
     end
   end
 
-  // free entries: 8 less occupied and reserved
+  // free entries: all less occupied and reserved
   always_ff @(posedge clk) begin
     if (rst) begin
-      avail <= 4'd8;
+      avail <= COUNT_BITS'(ENTRIES);
     end else begin
-      avail <= 4'(5'(avail) - 5'(reserve) + 5'(release_count) + 5'(coalesce)
-                  + 5'(drain_valid));
+      avail <= COUNT_BITS'((COUNT_BITS + 1)'(avail) - (COUNT_BITS + 1)'(reserve)
+                           + (COUNT_BITS + 1)'(release_count) + (COUNT_BITS + 1)'(coalesce)
+                           + (COUNT_BITS + 1)'(drain_count));
     end
   end
 
@@ -160,7 +174,7 @@ module vbw_summary_cache
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic drain_here;
-      drain_here     = drain_valid && drain_index[9:8] == 2'(b);
+      drain_here     = drain_valid[b / 2] && drain_index[b / 2][8] == 1'(b % 2);
       bank_enable[b] = direct_enable[b] || bank_read[b] || drain_here;
       if (|direct_enable) begin
         bank_write[b] = direct_write;
@@ -168,8 +182,8 @@ module vbw_summary_cache
         bank_wdata[b] = direct_wdata;
       end else begin
         bank_write[b] = drain_here;
-        bank_addr[b]  = bank_read[b] ? read_index[7:0] : drain_index[7:0];
-        bank_wdata[b] = drain_record;
+        bank_addr[b]  = bank_read[b] ? read_index[7:0] : drain_index[b / 2][7:0];
+        bank_wdata[b] = drain_record[b / 2];
       end
     end
   end
@@ -224,7 +238,7 @@ module vbw_summary_cache
     if (!rst && checking) begin
       assert (!(insert_valid && insert_slot == 0))
         else $error("write buffer insert without a free entry");
-      assert (avail <= 4'd8)
+      assert (avail <= COUNT_BITS'(ENTRIES))
         else $error("write buffer reservations out of range");
       assert (!(read_valid && |direct_enable))
         else $error("lookup during a direct bank access");
