@@ -26,16 +26,15 @@ set macro_height [microns [$master getHeight]]
 set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 
 # Outline
-# The core holds the synthesized cells and the macros at 63%, and is 1.6 times as tall as wide.
-# The height is a whole number of row pairs, so both edges end on a VSS rail, and a margin of
-# two rows keeps the rails inside the die.
-set utilization 0.63
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# The core is 1.6 times as tall as wide and was sized at RTL freeze to hold that netlist's cells
+# and the macros at 63%. The die-area goal holds that outline, so later netlists keep it and only
+# the starting utilization, checked within one point of 63%, moves. The height is a whole number
+# of row pairs, so both edges end on a VSS rail, and a margin of two rows keeps the rails inside
+# the die.
 set site_width 0.054
 set row_pair 0.540
-set width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set height [expr {ceil($aspect * $width / $row_pair) * $row_pair}]
+set width [expr {2945 * $site_width}]
+set height [expr {472 * $row_pair}]
 set margin 0.54
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
