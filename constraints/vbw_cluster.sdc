@@ -144,3 +144,10 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}] ;# no clock lau
 # the other AHB outputs.
 set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports {ahb_hreadyout ahb_hresp}] \
   $fabric_period
+
+# While core_rst_n is low, AWVALID, WVALID and ARVALID are forced low through gates, since the AXI4 rule holds
+# from the pin's fall and the valid registers reset only on the third core edge after it. Those paths have no
+# launching clock either, so they are bounded to the core period, of which the output delay takes the same share as
+# on the other AXI4 outputs.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {axi_awvalid axi_wvalid axi_arvalid}] \
+  $core_period

@@ -8,6 +8,7 @@
 module vbw_mem_read (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_pin_n,
 
   // Request buffer heads
   input  logic [7:0]        head_valid,
@@ -64,6 +65,7 @@ module vbw_mem_read (
   logic [3:0]       sum_id;
   logic [39:4]      sum_addr;
   logic             ar_load;
+  logic             ar_valid;
 
   logic [7:0][39:4] read_addr;
 
@@ -144,18 +146,20 @@ module vbw_mem_read (
     end
   end
 
-  assign ar_load = sum_valid & ~axi_arvalid;
+  assign ar_load = sum_valid & ~ar_valid;
 
   // AR channel
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_arvalid <= 1'b0;
+      ar_valid <= 1'b0;
     end else if (ar_load) begin
-      axi_arvalid <= 1'b1;
+      ar_valid <= 1'b1;
     end else if (axi_arready) begin
-      axi_arvalid <= 1'b0;
+      ar_valid <= 1'b0;
     end
   end
+
+  assign axi_arvalid = ar_valid & rst_pin_n;
 
   always_ff @(posedge clk) begin
     if (ar_load) begin

@@ -9,6 +9,7 @@
 module vbw_mem_write (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_pin_n,
   input  logic              scan_en,
 
   // Request buffer heads
@@ -67,6 +68,7 @@ module vbw_mem_write (
   logic              beat_last;
   logic              take;
   logic              w_load;
+  logic              w_valid;
   logic              low_load;
   logic              low_clk;
   logic              w_clk;
@@ -80,6 +82,7 @@ module vbw_mem_write (
   logic [3:0]        sum_id;
   logic [39:4]       sum_addr;
   logic              aw_load;
+  logic              aw_valid;
 
   logic [15:0]       outstanding;
   logic [15:0][39:4] burst_addr;
@@ -154,7 +157,7 @@ module vbw_mem_write (
   assign beat_valid = head_valid[owner];
   assign beat_data = head_data[owner];
   assign beat_last = head_last[owner];
-  assign take = burst_active & beat_valid & ((owner_row & ~odd_beat) | ~axi_wvalid);
+  assign take = burst_active & beat_valid & ((owner_row & ~odd_beat) | ~w_valid);
   assign w_load = take & ~(owner_row & ~odd_beat);
 
   always_comb begin
@@ -188,13 +191,15 @@ module vbw_mem_write (
   // brings at most one 128-bit beat a cycle, which one W beat every two cycles still carries.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_wvalid <= 1'b0;
+      w_valid <= 1'b0;
     end else if (w_load) begin
-      axi_wvalid <= 1'b1;
+      w_valid <= 1'b1;
     end else if (axi_wready) begin
-      axi_wvalid <= 1'b0;
+      w_valid <= 1'b0;
     end
   end
+
+  assign axi_wvalid = w_valid & rst_pin_n;
 
   vbw_clock_gate u_w_gate (
     .clk       (clk),
@@ -239,18 +244,20 @@ module vbw_mem_write (
     end
   end
 
-  assign aw_load = sum_valid & ~axi_awvalid;
+  assign aw_load = sum_valid & ~aw_valid;
 
   // AW channel
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_awvalid <= 1'b0;
+      aw_valid <= 1'b0;
     end else if (aw_load) begin
-      axi_awvalid <= 1'b1;
+      aw_valid <= 1'b1;
     end else if (axi_awready) begin
-      axi_awvalid <= 1'b0;
+      aw_valid <= 1'b0;
     end
   end
+
+  assign axi_awvalid = aw_valid & rst_pin_n;
 
   always_ff @(posedge clk) begin
     if (aw_load) begin

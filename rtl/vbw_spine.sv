@@ -323,6 +323,7 @@ module vbw_spine (
   vbw_mem_write u_mem_write (
     .clk          (core_clk),
     .rst_n        (spine_rst_n),
+    .rst_pin_n    (core_rst_n),
     .scan_en      (scan_en),
     .head_valid   (buffer_valid),
     .head_write   (buffer_write),
@@ -356,6 +357,7 @@ module vbw_spine (
   vbw_mem_read u_mem_read (
     .clk          (core_clk),
     .rst_n        (spine_rst_n),
+    .rst_pin_n    (core_rst_n),
     .head_valid   (buffer_valid),
     .head_write   (buffer_write),
     .head_addr    (buffer_addr),
