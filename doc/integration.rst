@@ -143,8 +143,9 @@ The constraints bound every path between the clocks to one core period (709 ps) 
 latency, in each direction, and check no hold on them. The sign-off's crossing check passed in the
 whole runs of cluster-f5 and cluster-f6, and it was not run on cluster-f7.
 
-The core-in-reset flag stays up for 24 core cycles after the synchronized release, which is
-17.0 ns, or 8.5 fabric cycles at 500 MHz (derived). The handshake was simulated only at the
+The core-in-reset flag falls when *Modillion-VBW specification*, section Core reset, gives, 24
+core cycles after the pin's synchronizer releases, which is 17.0 ns, or 8.5 fabric cycles at
+500 MHz (derived). The handshake was simulated only at the
 specified rates (1.41 GHz and 500 MHz).
 
 
@@ -205,6 +206,11 @@ inside is derived from the period.
      - at most 2.0 ns, through gates
      -
      - at most 10 ns
+   * - ``core_rst_n`` to ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid``
+     - none
+     - at most 709 ps, through gates
+     -
+     - at most 10 ns
 
 The scan ports carry data only in shift. In func the tester holds them, and the last flop of each
 chain still drives ``scan_out``.
@@ -258,8 +264,9 @@ It issues single-beat record transfers (32-byte size at a 16-byte aligned addres
 in both halves of the data and its half selected by strobes) and four-beat INCR row transfers. The
 L2 port must accept a start address that is 16-byte but not 32-byte aligned. Each ID has at most
 one write outstanding and each slice at most one read, and each of AW, AR and W carries at most one
-transfer every two cycles. ``axi_bready`` and ``axi_rready`` are 0 during a core reset and 1
-otherwise, and read data of different IDs may interleave. The cluster has no AxLOCK,
+transfer every two cycles. ``axi_bready`` and ``axi_rready`` are 1 outside a core reset (the
+edges are in *Modillion-VBW ports and registers*, section AXI4 usage), and read data of different
+IDs may interleave. The cluster has no AxLOCK,
 AxCACHE, AxPROT, AxQOS or AxREGION ports, so the attachment ties them to the values that the
 system uses for ordinary, non-exclusive data. An error response is recorded in STATUS and
 ERROR_ADDR, and the data is used as returned.
@@ -327,8 +334,9 @@ must run while its reset is low, and each pin must stay low for at least 4 cycle
 For the core reset that minimum also covers L2. The L2 side of the AXI4 port must be reset from the
 same ``core_rst_n``, because the cluster drops its outstanding transactions on a core reset. The
 spine's reset acts on the 3rd core edge after the pin falls, so with a shorter pulse L2 could leave
-reset, take a waiting request and answer it after the spine has forgotten it. For those 3 cycles
-the AXI4 valid outputs can still be high while L2 is in reset, which L2 ignores.
+reset, take a waiting request and answer it after the spine has forgotten it. While the pin is
+low it forces ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` to 0 through gates, as AXI4
+requires of a master in reset, so these three outputs follow the pin asynchronously.
 
 A core reset alone does the following.
 
@@ -363,16 +371,16 @@ The table gives the first cycle in which each port takes a transfer after each r
        *Modillion-VBW specification*, section Core reset). The raster stage simply waits.
      - unaffected
    * - ``axi_*``
-     - ``axi_bready`` and ``axi_rready`` are 1 from the cycle after the spine leaves reset, on the
-       19th core edge after the pin rises. AW and AR stay idle until a quad or a command needs L2.
+     - ``axi_bready`` and ``axi_rready`` rise on the core edge that *Modillion-VBW ports and
+       registers*, section AXI4 usage, gives. AW and AR stay idle until a quad or a command needs L2.
      - unaffected
    * - ``ahb_*``, fabric-domain registers
      - unaffected
      - ``ahb_hreadyout`` is 0 from the release until the slave's synchronized reset ends, so a
        transfer in the first cycle after the release is extended and then taken.
    * - ``ahb_*``, core-domain registers
-     - ERROR until FABRIC_STATUS bit 0 reads 0, which lags the release by the 24-cycle flag and
-       its synchronizer. Accesses are then answered, and STATUS bit 1 stays set while the slices
+     - ERROR until FABRIC_STATUS bit 0 reads 0, which lags the release by the core-in-reset flag
+       (*Modillion-VBW specification*, section Core reset) and its synchronizer. Accesses are then answered, and STATUS bit 1 stays set while the slices
        clear.
      - As for fabric registers, and the first core-register access also waits until the core's
        busy and acknowledge have been low for 4 fabric cycles.

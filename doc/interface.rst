@@ -5,8 +5,9 @@ Modillion-VBW ports and registers
 This is what can be seen at the ports of ``vbw_cluster`` and ``vbw_slice``. The formats of quads,
 records, rows and L2 addresses, and the outcome rules, are in *Modillion-VBW specification*,
 sections Data formats and Outcome rules. All ports of both levels are registered next to their pins.
-The one exception is that ``fabric_rst_n`` also forces ``ahb_hreadyout`` and ``ahb_hresp`` directly
-while it is low. A transfer on a valid/ready pair happens at a rising edge of its clock where both
+There are two exceptions, both through gates while a reset pin is low: ``fabric_rst_n`` forces
+``ahb_hreadyout`` to 1 and ``ahb_hresp`` to 0, and ``core_rst_n`` forces ``axi_awvalid``,
+``axi_wvalid`` and ``axi_arvalid`` to 0. A transfer on a valid/ready pair happens at a rising edge of its clock where both
 are 1, and the sender holds its payload until then.
 
 
@@ -381,8 +382,8 @@ it holds a credit for that slice. Its credit counter for each slice resets to 0,
 each ``quad_credit`` pulse and falls by one for each quad sent. The slice's input FIFO has 16
 entries (QUAD_CREDITS), and the slice returns a credit when a quad leaves the FIFO. After its
 reset a slice first clears its summary banks (256 cycles) and then returns its 16 initial credits,
-one a cycle. The first credit pulse comes 258 cycles after the slice's ``core_rst_n`` rises
-(measured in simulation). The link has r + 1 registers in each direction for a slice in row r,
+one a cycle. A slice that samples its ``core_rst_n`` high at core edge n drives its first credit
+pulse so that it is sampled at edge n + 259 (measured in simulation). The link has r + 1 registers in each direction for a slice in row r,
 which adds latency and nothing else.
 
 Memory link
@@ -424,7 +425,8 @@ The spine drives a separate ``reg_req_valid`` for each slice for one cycle per r
 cycle. A slice has at most one request outstanding and answers it with one cycle of
 ``reg_rsp_valid``, with ``reg_rsp_rdata`` (0 for a write). A write of COMMAND is answered only when
 the command has finished. The register link has 4 - r registers in each direction for a slice in
-row r. A slice answers every request except a COMMAND write 3 cycles after it reaches the pin.
+row r. A slice that samples a request at core edge n, other than a COMMAND write, drives its answer
+so that it is sampled at edge n + 2.
 
 AXI4 usage
 ----------
@@ -471,13 +473,16 @@ Here n = by*8192 + bx, and the sums are taken modulo 2^40. Each slice has at mos
 outstanding, and each ID at most one write, so at most 8 reads and 16 writes are outstanding. A
 write waits for the write response of the one before it on the same ID. The memory arbiter grants a
 whole request, all beats of a write included, to one slice at a time, round robin over the slices,
-so the order among slices is free and the order within one slice is kept. Read data of different IDs
-can interleave.
+so the order among slices is free. A slice's writes keep their order on AW and its reads keep theirs
+on AR, and the order between its AW and AR is free: while AW is held, a slice's fill read can
+appear on AR before the victim write that the slice issued first. Read data of different IDs can
+interleave.
 
 A request appears on AW or AR 3 cycles after it reaches the head of its slice's buffer in the
 spine. Each of AW, AR and W carries at most one transfer every two cycles, because its valid
-drops for a cycle after each handshake. ``axi_bready`` and ``axi_rready`` are 0 during a core reset
-and 1 at all other times.
+drops for a cycle after each handshake. ``axi_bready`` and ``axi_rready`` fall on the 4th core edge
+after ``core_rst_n`` falls and rise on the 20th core edge after it rises, and are 1 at all other
+times.
 
 A BRESP or RRESP other than OKAY sets STATUS.axi_error. An error that arrives while that bit is 0
 loads ERROR_ADDR with the start address of its burst (see Resets and errors under Where requests
@@ -504,7 +509,7 @@ access                                     wait states (fabric cycles)
 =========================================  =======================================
 fabric-domain register                     1
 spine core-domain register                 about 6 for a write, 7 for a read
-slice register                             10 (row 3) to 12 (row 0)
+slice register                             8 (row 3) to 10 (row 0)
 ERROR response                             1, then the two ERROR cycles
 =========================================  =======================================
 
@@ -850,8 +855,12 @@ Resets and errors
      - ``ahb_hreadyout`` is 0 until the slave's synchronized reset ends, then the access is taken
        and completes normally.
    * - a core-register access open when a fabric reset starts
-     - It completes in the core (a write takes effect) and its answer is dropped. The first
-       core-register access after the reset waits until it is done.
+     - An access is open once the slave has raised its request to the core, at the end of the
+       third cycle of its data phase (later while an earlier core access is still being answered).
+       An open access completes in the core (a write takes effect) and its answer is dropped. The
+       slave's reset acts on the third fabric edge after the pin falls, so a write whose data phase
+       the pin cuts in its first cycle has no effect, and one cut later takes effect. The first
+       core-register access after the reset waits until an open one is done.
    * - AXI4 traffic when a core reset starts
      - Abandoned, with ``axi_bready`` and ``axi_rready`` 0 during the reset. The L2 side shares the
        reset, and the cached records are lost with it.

@@ -649,22 +649,23 @@ A core reset alone does the following.
   slices have returned their initial credits.
 * Quads in flight, misses and write-backs are lost, and the cached records with them. The AXI4
   port returns to idle with ``axi_bready`` and ``axi_rready`` low during the reset, and its L2 side
-  shares the reset as ARESETn.
+  shares the reset as ARESETn. ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` are 0 while the
+  pin is low, forced by the pin itself, because their registers reset only with the spine.
 * Core-domain registers and counters return to their reset values.
 * Each slice writes zeros (invalid) to all 256 addresses of its four banks, the banks in parallel,
-  and only then returns its 16 initial credits, one a cycle. Measured in simulation, the first
-  credit leaves 258 cycles after the slice's pin was released. A command is held off until all
-  slices have finished. Without the clear, a stale refined record could merge into an entry that
-  the fresh free map hands out again.
+  and only then returns its 16 initial credits, one a cycle. Measured in simulation, a slice that
+  samples its pin high at core edge n has its first credit sampled at edge n + 259. A command is
+  held off until all slices have finished. Without the clear, a stale refined record could merge
+  into an entry that the fresh free map hands out again.
 * The row slot parity restarts, so the first cycle after the reset is even.
-* The flag that tells the fabric side that the core is in reset stays up until 24 core cycles
-  after the synchronized release, which is at least 8 fabric cycles. AHB accesses to core-domain
-  registers that are open across the reset, or start while the flag is up, end with ERROR. The
-  fabric-domain registers keep working.
+* The flag that tells the fabric side that the core is in reset falls on the 27th core edge after
+  the pin rises, 8 cycles after the spine leaves reset, which is at least 8 fabric cycles after
+  the pin's synchronizer releases. AHB accesses to core-domain registers that are open across the
+  reset, or start while the flag is up, end with ERROR. The fabric-domain registers keep working.
 * The export bus keeps its 8-cycle latency, because its pipe has no reset.
 
 From these figures, a row-0 slice leaves reset 24 cycles after the pin rises and returns its last
-credit 258 + 15 cycles later, and a row-3 slice is about as late because its credits pass four
+credit 259 + 15 cycles later, and a row-3 slice is about as late because its credits pass four
 link registers. So ``quad_ready`` rises about 300 core cycles (213 ns) after ``core_rst_n`` rises.
 This figure is derived, not measured.
 
