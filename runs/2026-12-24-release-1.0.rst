@@ -75,5 +75,6 @@ Release bars
 built from the same scripts (the slice's DEF hash equals the release build's), passed 28 checks and
 failed only ``record``: ``runs/signoff.csv`` held four slice rows (clock skew, clock slew, IR drop,
 port skew) that a hand had added after slice-f13's run and that sign-off does not record. The file
-is now the one that the release run's ``--record`` wrote. The rerun's result is below. The cluster's
-``--release`` run, about four and a half hours, was not run in this session.
+is now the one that the release run's ``--record`` wrote. A rerun on the same clone with that file
+ended ``SIGNOFF PASS vbw_slice`` with 29 checks passed, lock and record among them. The cluster's
+``--release`` run, about four and a half hours, was not run.
