@@ -38,7 +38,7 @@ if {$failing} {
   }
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   set placed {}
   dict for {name master} $masters {
