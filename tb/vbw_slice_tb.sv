@@ -1138,7 +1138,85 @@ module vbw_slice_tb;
     // Same-bank mixtures of allocations, rewrites and rejects
     for (int i = 0; i < 800; i++)
       push(tile_block(rng.range(0, 3), 2 * rng.range(0, 3), 2 * rng.range(0, 3)), random_aim());
+
+    // Uniform rewrites in random block order
+    wait_pipeline_idle();
+    random_order_rewrites();
     final_check("same-bank");
+  endtask
+
+  // The tile of groups 8, 9, 12 and 13, which shares no cache index with the other groups of the run
+  function automatic logic [25:0] rewrite_tile_block(int k);
+    return tile_block(8 + (k / 8) % 2 + 4 * (k / 128), k % 8, (k / 16) % 8);
+  endfunction
+
+  // Records drain from the write buffer only into a bank that Q2 is not reading. A rotation over the four banks
+  // never fills the buffer, but a random block order can.
+  task automatic random_order_rewrites();
+    logic [25:0] key;
+    int step;
+    int rate;
+
+    // Uniform records, every one filled and cached. The rotation blocks of groups 8 and 9 are already uniform.
+    for (int k = 0; k < 256; k++) begin
+      key = rewrite_tile_block(k);
+      if (!model.blocks.exists(key))
+        image.write_record(key, pack_record(STATE_UNIFORM, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_0C00 + 32'(k)));
+      push_quad(key, 16'hFFFF, 32'h9000_0000, 32'(k));
+    end
+    wait_pipeline_idle();
+
+    step = 0;
+    rewrite_stream(4, 2400, step, rate);
+    $display("random-order rewrites, four banks: %0d quads in 1000 cycles", rate);
+    if (rate < summary_rate_goal)
+      fail($sformatf("random-order rewrites over four banks took %0d quads in 1000 cycles, goal %0d", rate,
+                     summary_rate_goal));
+
+    // Two banks and one bank have no goal, because a bank cannot take a read and a write in one cycle
+    rewrite_stream(2, 1000, step, rate);
+    $display("random-order rewrites, two banks: %0d quads in 1000 cycles", rate);
+    rewrite_stream(1, 1000, step, rate);
+    $display("random-order rewrites, one bank: %0d quads in 1000 cycles", rate);
+  endtask
+
+  // Quads are offered every cycle and counted after the first 200. Each block of the set comes once a lap in a
+  // fresh order, and each quad lies in front of the one before.
+  task automatic rewrite_stream(int banks, int window, inout int step, output int rate);
+    logic [25:0] blocks[$];
+    logic [25:0] lap[$];
+    longint start;
+    longint window_quads;
+    logic [25:0] swap;
+    int pick;
+
+    // Bank 0, banks 0 and 2, or all four
+    for (int k = 0; k < 256; k++)
+      if (banks == 4 || (k % 2 == 0 && (banks == 2 || (k / 16) % 2 == 0)))
+        blocks.push_back(rewrite_tile_block(k));
+
+    start = cycle;
+    window_quads = 0;
+    while (cycle - start < 200 + window) begin
+      while (quad_specs.size() < QUAD_CREDITS) begin
+        if (lap.size() == 0) begin
+          lap = blocks;
+          for (int i = lap.size() - 1; i > 0; i--) begin
+            pick = rng.range(0, i);
+            swap = lap[i];
+            lap[i] = lap[pick];
+            lap[pick] = swap;
+          end
+        end
+        push_quad(lap.pop_front(), 16'hFFFF, 32'h8000_0000 - 32'(step), 32'(step));
+        step++;
+      end
+      if (cycle - start == 200)
+        window_quads = quads_sent;
+      @(posedge core_clk);
+    end
+    rate = int'((quads_sent - window_quads) * 1000 / window);
+    wait_pipeline_idle();
   endtask
 
   task automatic run_parity();
