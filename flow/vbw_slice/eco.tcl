@@ -1,5 +1,70 @@
 # vbw_slice ECO
 
+# Surplus hold buffers on the export inputs
+# Hold repair before routing leaves some exp_in paths well above their hold margin at FF once the
+# wires are extracted, and every hold buffer there costs about 30 ps of setup at SS, which the
+# cluster's column ends pay through the slice's setup arc. Each path gives up hold buffers from the
+# register end while its FF hold slack stays at least 5 ps above the margin.
+set db_block [ord::get_db_block]
+extract_routed
+set surplus {}
+foreach port [get_ports exp_in_*] {
+  set net [[$db_block findBTerm [get_full_name $port]] getNet]
+  set chain {}
+  set endpoint ""
+  while 1 {
+    set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      set endpoint [get_pins [$inst getName]/[[[lindex $loads 0] getMTerm] getName]]
+      break
+    }
+    if {[string match hold* [$inst getName]]} {
+      lappend chain $inst
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  if {[llength $chain] == 0 || $endpoint eq ""} continue
+  set slack [get_property $endpoint slack_min]
+  foreach inst [lreverse $chain] {
+    set in [get_pins [$inst getName]/A]
+    set out [get_pins [$inst getName]/Y]
+    set delay [expr {max([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise],
+                         [get_property $out arrival_min_fall] - [get_property $in arrival_min_fall])}]
+    if {$slack - $delay < $hold_margin + 5.0} break
+    set slack [expr {$slack - $delay}]
+    lappend surplus [$inst getName]
+  }
+}
+if {[llength $surplus] > 0} {
+  set removing [dict create {*}[concat {*}[lmap name $surplus { list $name 1 }]]]
+  set fixed {}
+  foreach inst [$db_block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $removing [$inst getName]]} {
+      lappend fixed $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  remove_buffers [get_cells $surplus]
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  lassign $route_layers bottom top
+  detailed_route -output_drc $reports/$stage.hold.drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  set file [open $reports/$stage.txt a]
+  puts $file "surplus hold buffers removed on exp_in: [llength $surplus], router violations\
+    [route_violations $reports/$stage.hold.drc.rpt]"
+  close $file
+} else {
+  set file [open $reports/$stage.txt a]
+  puts $file "surplus hold buffers removed on exp_in: 0"
+  close $file
+}
+
 # Weak drivers of the slews left
 # A few export outputs and the scan inputs near them are driven by BUFx2 hold and slew buffers
 # whose routed wires detour round the corridor's supply columns, and the repair above only sees
