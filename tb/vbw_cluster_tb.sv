@@ -1463,14 +1463,79 @@ module vbw_cluster_tb;
     end
   endtask
 
+  // Least over the ports of quads taken per 1,000 cycles, counted from the given marks
+  function automatic int least_rate(longint mark[PORTS], int cycles);
+    longint least;
+    least = cycles;
+    for (int p = 0; p < PORTS; p++)
+      if (port_accepted[p] - mark[p] < least)
+        least = port_accepted[p] - mark[p];
+    return int'(least * 1000 / cycles);
+  endfunction
+
+  int rewrite_serial;
+
+  // Uniform rewrites of the second tile of every slice, one quad a cycle on each port, the chosen blocks in a
+  // fresh random order on every pass. Quad i lies at 0x8000_0000 - i, in front of every earlier one.
+  task automatic random_rewrites(int x_step, int y_step, int window_end, output int rate);
+    logic [25:0] blocks[$];
+    logic [25:0] swap;
+    longint mark[PORTS];
+    int pick;
+    int serial;
+    for (int s = 0; s < SLICES; s++) begin
+      serial = rewrite_serial;
+      blocks.delete();
+      for (int y = 0; y < 16; y += y_step)
+        for (int x = 0; x < 16; x += x_step)
+          blocks.push_back(tile_block(slice_tile(s, 1), x, y));
+
+      // Enough passes to offer a quad in every cycle of the window
+      repeat (window_end / blocks.size() + 1) begin
+        for (int k = blocks.size() - 1; k > 0; k--) begin
+          pick = rng.range(0, k);
+          swap = blocks[k];
+          blocks[k] = blocks[pick];
+          blocks[pick] = swap;
+        end
+        foreach (blocks[k]) begin
+          push_fixed(s, flat_quad(blocks[k], 32'h8000_0000 - 32'(serial), 32'(serial)), 0);
+          serial++;
+        end
+      end
+    end
+    rewrite_serial = serial;
+
+    wait_core_cycles(200);
+    for (int p = 0; p < PORTS; p++)
+      mark[p] = port_accepted[p];
+    wait_core_cycles(window_end - 200);
+    rate = least_rate(mark, window_end - 200);
+
+    // Quads not yet offered are dropped, so the slower streams do not drain long after their window
+    for (int p = 0; p < PORTS; p++)
+      port_specs[p].delete();
+    wait_sent();
+  endtask
+
   // Runs
   task automatic run_workload();
     longint mark[PORTS];
-    longint least;
     int summary_rate;
     int refine_rate;
+    int random_rate;
+    int two_bank_rate;
+    int one_bank_rate;
     memory_timing(100, 100, 4, 12, 0);
     export_mode = 0;
+    watchdog_cycles = 50000;
+
+    // The second tile of every slice is uniform at the far plane in L2
+    for (int s = 0; s < SLICES; s++)
+      for (int y = 0; y < 16; y++)
+        for (int x = 0; x < 16; x++)
+          image.write_record(tile_block(slice_tile(s, 1), x, y),
+                             pack_record(STATE_UNIFORM, FAR_DEPTH, FAR_DEPTH, 32'(256 * s + 16 * y + x)));
     startup();
 
     // Warm sixteen blocks of one tile in every slice, each port feeding its own slice
@@ -1489,11 +1554,7 @@ module vbw_cluster_tb;
     for (int p = 0; p < PORTS; p++)
       mark[p] = port_accepted[p];
     wait_core_cycles(1000);
-    least = 1000;
-    for (int p = 0; p < PORTS; p++)
-      if (port_accepted[p] - mark[p] < least)
-        least = port_accepted[p] - mark[p];
-    summary_rate = int'(least);
+    summary_rate = least_rate(mark, 1000);
     wait_sent();
 
     // Peak phase: partly covered quads into refined blocks, export bus toggling at 50%
@@ -1505,16 +1566,30 @@ module vbw_cluster_tb;
     for (int p = 0; p < PORTS; p++)
       mark[p] = port_accepted[p];
     wait_core_cycles(1000);
-    least = 1000;
-    for (int p = 0; p < PORTS; p++)
-      if (port_accepted[p] - mark[p] < least)
-        least = port_accepted[p] - mark[p];
-    refine_rate = int'(least);
+    refine_rate = least_rate(mark, 1000);
     wait_sent();
     activity_on = 0;
     export_mode = 1;
 
-    $display("FIGURE quads_per_kcycle %0d", summary_rate);
+    // Random phase: fill and cache the second tile of every slice, one quad a block
+    for (int s = 0; s < SLICES; s++)
+      for (int y = 0; y < 16; y++)
+        for (int x = 0; x < 16; x++)
+          push_fixed(s, flat_quad(tile_block(slice_tile(s, 1), x, y), 32'hC000_0000, rng.next32()), 0);
+    wait_sent();
+    wait_slices_idle("random phase fill");
+
+    // Uniform rewrites in random order over four banks, then over banks 0 and 2 (even x), then bank 0 alone
+    rewrite_serial = 0;
+    random_rewrites(1, 1, 2600, random_rate);
+    random_rewrites(2, 1, 1200, two_bank_rate);
+    random_rewrites(2, 2, 1200, one_bank_rate);
+
+    $display("FIGURE quads_per_kcycle %0d", summary_rate < random_rate ? summary_rate : random_rate);
+    $display("FIGURE quads_per_kcycle_rotating %0d", summary_rate);
+    $display("FIGURE quads_per_kcycle_random %0d", random_rate);
+    $display("FIGURE quads_per_kcycle_two_banks %0d", two_bank_rate);
+    $display("FIGURE quads_per_kcycle_one_bank %0d", one_bank_rate);
     $display("FIGURE refine_quads_per_kcycle %0d", refine_rate);
     $display("FIGURE peak_from_ns %.3f", activity_best_end - ACTIVITY_WINDOW * period_ns);
     $display("FIGURE peak_to_ns %.3f", activity_best_end);
