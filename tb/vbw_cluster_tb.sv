@@ -546,13 +546,9 @@ module vbw_cluster_tb;
     in_reset = !core_rst_n;
     quiet = core_pin_history == '0;
 
-    // Nothing is taken or requested while the core domain is held in reset
-    if (quiet) begin
-      if (quad_ready !== 8'd0)
-        fail($sformatf("quad_ready is %b during core reset", quad_ready));
-      if (axi_awvalid === 1'b1 || axi_wvalid === 1'b1 || axi_arvalid === 1'b1)
-        fail("AXI4 request valid during core reset");
-    end
+    // Nothing is taken while the core domain is held in reset
+    if (quiet && quad_ready !== 8'd0)
+      fail($sformatf("quad_ready is %b during core reset", quad_ready));
 
     if (core_pin_history[1:0] == 2'b01)
       core_release_edge = cycle;
@@ -875,6 +871,41 @@ module vbw_cluster_tb;
   end
 
   initial r_current = -1;
+
+  // AXI4 request valids while core_rst_n is low. The pin is ARESETn of L2 as well, so the valids must be 0
+  // from just after it falls, not only once the synchronized reset reaches the master's registers.
+  int reset_edges;
+  bit reset_valid_failed;
+
+  function automatic void check_reset_valids(string point);
+    if (reset_valid_failed || core_rst_n !== 1'b0)
+      return;
+    if (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0) begin
+      reset_valid_failed = 1;
+      fail($sformatf("core_rst_n low, %s: axi_arvalid %b axi_awvalid %b axi_wvalid %b, expected all 0", point,
+                     axi_arvalid, axi_awvalid, axi_wvalid));
+    end
+  endfunction
+
+  initial begin
+    reset_edges = 0;
+    reset_valid_failed = 0;
+  end
+
+  always @(negedge core_rst_n) begin
+    reset_edges = 0;
+    reset_valid_failed = 0;
+    #0.05;
+    check_reset_valids("0.05 ns after it fell");
+  end
+
+  always @(posedge core_clk) begin
+    #0.05;
+    if (core_rst_n === 1'b0) begin
+      reset_edges++;
+      check_reset_valids($sformatf("0.05 ns after core edge %0d of the reset", reset_edges));
+    end
+  end
 
   // Error responses taken at one edge; the first such edge since STATUS.axi_error was cleared loads ERROR_ADDR
   function automatic void note_error(logic [39:0] address);
@@ -1938,6 +1969,28 @@ module vbw_cluster_tb;
 
   logic [31:0] scratch_value;
 
+  // Misses and evictions while L2 holds AR, or AW and W, so that those valids wait when the pin falls. A
+  // read held on AR stops the writes queued behind it, so reads and writes are held in separate cases.
+  task automatic reset_with_requests_waiting(int low_cycles, bit writes, string label);
+    longint start;
+    for (int i = 0; i < 200; i++)
+      push(random_pool_key(50), rng.chance(50) ? AIM_PARTIAL : AIM_FRONT_FULL);
+    ar_ready_percent = writes ? 70 : 0;
+    aw_ready_percent = writes ? 0 : 70;
+    w_ready_percent = writes ? 0 : 70;
+    start = cycle;
+    while (writes ? axi_awvalid !== 1'b1 || axi_wvalid !== 1'b1 : axi_arvalid !== 1'b1) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: no request waited on %s", label, writes ? "AW and W" : "AR"));
+        break;
+      end
+    end
+    core_reset(low_cycles, label);
+    memory_timing(70, 70, 4, 30, 1);
+    wait_sent();
+  endtask
+
   task automatic run_core_reset();
     logic [25:0] first;
     logic [25:0] second;
@@ -1981,16 +2034,11 @@ module vbw_cluster_tb;
     end
     wait_sent();
 
-    // The shortest allowed reset pulse (4 cycles) while a read waits on AR; L2 shares the pin as ARESETn
-    for (int i = 0; i < 200; i++)
-      push(random_pool_key(50), AIM_PARTIAL);
-    ar_ready_percent = 0;
-    while (axi_arvalid !== 1'b1)
-      @(posedge core_clk);
-    ar_ready_percent = 100;
-    core_reset(4, "short reset with a read waiting");
-    ar_ready_percent = 70;
-    wait_sent();
+    // The shortest allowed reset pulse (4 cycles) and a long one while requests wait on AR, AW and W
+    reset_with_requests_waiting(4, 0, "short reset with a read waiting");
+    reset_with_requests_waiting(4, 1, "short reset with a write waiting");
+    reset_with_requests_waiting(30, 0, "long reset with a read waiting");
+    reset_with_requests_waiting(30, 1, "long reset with a write waiting");
 
     // A refined, dirty block is lost at reset and must not merge into its entry's next owner
     first = tile_block(slice_tile(2, 0), 3, 3);
