@@ -5,7 +5,9 @@ Modillion-VBW design review
 The plan was reviewed before design work by readers who had no part in it and had only the
 requirements and the plan. Each row gives the failing case that was worked through, its severity,
 the fix as the RTL builds it (described in *Modillion-VBW specification*) and the run that covers
-it. Rows DR-14 to DR-22 were found in the fixed plan afterwards. Where the covering run comes later
+it. Rows DR-14 to DR-22 were found in the fixed plan afterwards, and rows DR-28 to DR-35 come from
+the same kind of review of two later changes, the write buffer's drain and size and the AXI4 valids
+in a core reset. Where the covering run comes later
 in the flow, the row names that run, and runs that have not been made yet are marked as planned.
 
 Some choices were made while the RTL was written and have not had a review of their own: the
@@ -27,9 +29,10 @@ pin.
        nothing drains, and a four-entry write buffer is full while four more writers are past Q1,
        so a record is lost. Holding Q1 on four entries would cap a slice near 0.8 quads a cycle.
      - high
-     - Eight entries, reserved when a quad leaves Q1 and given back at Q5 for a reject or when a
-       miss flushes the quad. Q1 waits for a free entry. The buffer drains one entry a cycle into
-       any bank that Q2 is not reading, and a new record for a buffered index replaces that entry.
+     - Entries reserved when a quad leaves Q1 and given back at Q5 for a reject or a replaced
+       record, or when a miss flushes the quad. Q1 waits for a free entry. A new record for a
+       buffered index replaces that entry. Eight entries at first, ten since DR-28, which also
+       drains two records a cycle.
      - slice bench, run test=same_bank, checked against the reference model, and the
        pipeline model (both pass)
    * - DR-02
@@ -292,3 +295,69 @@ that layout's netlist and parasitics without derates.
      - The spine's gates are SLVT ``ICGx2`` too (cluster-f7). Balancing to the middle of the SS and
        FF offsets is not done.
      - sign-off clocks at the cluster (cluster-f7)
+   * - DR-28
+     - Uniform rewrites in random block order over a tile ran at 956 quads per 1,000 cycles at the
+       cluster (least over the slices), because the buffer drained one record a cycle and the
+       reservations of Q2 to Q5 held five of its eight entries.
+     - high
+     - Ten entries, and two drains a cycle, one for banks 0 and 1 and one for banks 2 and 3, each
+       of a record whose bank Q2 is not reading.
+     - slice bench, run test=same_bank (four-bank random-order check, 1000 against the goal of
+       990; it failed at 972 before); cluster bench, test=workload (``quads_per_kcycle``)
+   * - DR-29
+     - A literal reading of the new drain rule (the lowest slot of a pair drains only if Q2 does
+       not read its bank) lets a record of bank 0 in the lowest slot block every bank-1 record
+       behind it. Raster order along a block row, banks 0, 1, 0, 1, then falls to 690 to 941 a
+       thousand cycles in a cycle model.
+     - high
+     - The plan now says that each pair drains the lowest-slot record among those whose bank Q2 is
+       not reading, which is what the RTL does. The reviewer's model gives 1,000 for block-row
+       order with that rule.
+     - slice bench, test=same_bank (four-bank rotation and random order); no bench stream
+       alternates the two banks of one pair, which stays open
+   * - DR-30
+     - The plan's sizing argument said a record waits only while Q2 reads its bank, which is false
+       when a lower slot of the same pair drains first, and it left the order of the rate phase
+       open. With blocks drawn independently, the ordering tracker alone costs about 23 cycles a
+       thousand quads (977).
+     - medium
+     - The sizing paragraph names both causes of a wait, and the specification defines the phase as
+       a fresh shuffle of the tile's 256 blocks for every 256 quads, counted over 2,400 cycles.
+     - cluster bench, test=workload
+   * - DR-31
+     - The plan gave a reservation back only for a reject or a flush, so a record that replaces a
+       buffered entry would lose one entry for good and, repeated, stop Q1.
+     - high as written
+     - The plan now returns it at Q5, as the RTL's free count does.
+     - both benches' rate checks on streams that revisit blocks (run test=same_bank at the slice)
+   * - DR-32
+     - The plan said only a tag miss waits for an empty write buffer, so a command's sweep or a
+       no-free-entry eviction could meet a drain on one bank, or see a buffered record drain over
+       the record that it had just written.
+     - medium
+     - Every job of the miss unit waits until Q5, the row stages and the write buffer are empty,
+       as the RTL does; the plan now says so for commands and no-free-entry evictions.
+     - slice bench runs test=flush and test=evictions
+   * - DR-33
+     - The plan's Q1 hold named a differing tag but not an invalid record whose tag matches (tag 0
+       after a clear), so Q1 could reserve in a miss cycle and the free count drift.
+     - low
+     - The hold covers an invalid record too, as in the RTL, and the plan says that Q2 to Q4 give
+       their reservations back at a miss.
+     - slice bench runs test=misses and test=reset
+   * - DR-34
+     - The pipeline model keeps one bank and three entries, so it cannot reach two drains in one
+       cycle or a pair's pick.
+     - low
+     - None yet. The model's description says what it leaves out.
+     - open
+   * - DR-35
+     - Four statements about resets at the ports were loose: ``axi_bready`` and ``axi_rready``
+       edges, the meaning of the reset-to-port bound, ``core_rst_n`` as ARESETn, whose AXI4 release
+       must be synchronous to the clock, and the tied AXI4 size and burst outputs beside the ports
+       that are registered at their pins. No protocol or timing fault was found in the forced valids.
+     - low
+     - The ports and registers give the ``axi_bready`` and ``axi_rready`` edges and name the tied
+       outputs, and the integration notes give the bound less the output delay and ask L2 to
+       synchronize the pin's release.
+     - cluster bench, test=core_reset (valids low while the pin is low)

@@ -203,12 +203,12 @@ inside is derived from the period.
      - at most 10 ns
    * - ``fabric_rst_n`` to ``ahb_hreadyout`` and ``ahb_hresp``
      - none
-     - at most 2.0 ns, through gates
+     - at most 2.0 ns less the AHB output delay (1.0 ns), through gates
      -
      - at most 10 ns
    * - ``core_rst_n`` to ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid``
      - none
-     - at most 709 ps, through gates
+     - at most 709 ps less the AXI4 output delay (354.5 ps), through gates
      -
      - at most 10 ns
 
@@ -332,7 +332,9 @@ Resets
 each without the other. Both are synchronized inside and then act on clock edges, so each clock
 must run while its reset is low, and each pin must stay low for at least 4 cycles of its own clock.
 For the core reset that minimum also covers L2. The L2 side of the AXI4 port must be reset from the
-same ``core_rst_n``, because the cluster drops its outstanding transactions on a core reset. The
+same ``core_rst_n``, because the cluster drops its outstanding transactions on a core reset, and
+since AXI4 asks for ARESETn to rise in step with the clock, L2 takes the pin through a reset
+synchronizer of its own. The
 spine's reset acts on the 3rd core edge after the pin falls, so with a shorter pulse L2 could leave
 reset, take a waiting request and answer it after the spine has forgotten it. While the pin is
 low it forces ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` to 0 through gates, as AXI4

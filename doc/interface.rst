@@ -4,7 +4,8 @@ Modillion-VBW ports and registers
 
 This is what can be seen at the ports of ``vbw_cluster`` and ``vbw_slice``. The formats of quads,
 records, rows and L2 addresses, and the outcome rules, are in *Modillion-VBW specification*,
-sections Data formats and Outcome rules. All ports of both levels are registered next to their pins.
+sections Data formats and Outcome rules. All ports of both levels are registered next to their pins,
+apart from the AXI4 size and burst outputs, which are tied.
 There are two exceptions, both through gates while a reset pin is low: ``fabric_rst_n`` forces
 ``ahb_hreadyout`` to 1 and ``ahb_hresp`` to 0, and ``core_rst_n`` forces ``axi_awvalid``,
 ``axi_wvalid`` and ``axi_arvalid`` to 0. A transfer on a valid/ready pair happens at a rising edge of its clock where both

@@ -246,7 +246,7 @@ Units
    * - ``vbw_order_tracker``
      - cache index compare against the quads in Q2 to Q4
    * - ``vbw_summary_cache``
-     - four ``vbw_sram_256x128`` banks, write buffer of eight entries, bypass
+     - four ``vbw_sram_256x128`` banks, write buffer of ten entries, bypass
    * - ``vbw_refine_cache``
      - eight ``vbw_sram_256x128`` side by side, row registers, ``LANES`` copies of ``vbw_lane``
        (sample depth, depth test, merge)
@@ -358,7 +358,8 @@ Stalls
 
 A row quad that waits in Q5 for its slot freezes Q1 to Q5. Q1 waits while an older quad of the
 same cache index is in Q2 to Q4, while no write-buffer entry is free, and while the quad in Q4
-might miss (its tag differs, or its block is uniform and no entry would be left after Q5's pick).
+might miss (its record is invalid or its tag differs, or its block is uniform and no entry would be
+left after Q5's pick).
 The last hold keeps at most four quads between Q1 and Q4, which is what the replay buffer holds.
 The P stages and the FIFO stop only when Q1 does not take P6's output, so bubbles in P1 to P6
 close up first. During a miss Q1 takes nothing until the miss has been served, and the P stages
@@ -367,11 +368,19 @@ fill up behind it.
 Write buffer and ordering
 -------------------------
 
-New records go to the banks through a write buffer of eight entries. It drains one entry a cycle,
-lowest slot first, into any bank that Q2 is not reading. A quad reserves an entry when it leaves
-Q1 and gives it back at Q5 if it is rejected, or when a miss flushes it from Q2 to Q4. Q1 waits
-while no entry is free, so a record is never dropped. A record for an index that the buffer
-already holds replaces that entry, unless the entry drains in the same cycle.
+New records go to the banks through a write buffer of ten entries. In every cycle it drains up to
+two records: of the records for banks 0 and 1 whose bank Q2 is not reading, the one in the lowest
+slot, and likewise one for bank 2 or 3. A quad reserves an entry when it leaves Q1 and gives it back
+at Q5 if it is rejected or if its record replaces a buffered one, or when a miss flushes it from Q2
+to Q4. Q1 waits while no entry is free, so a record is never dropped. A record for an index that
+the buffer already holds replaces that entry, unless the entry drains in the same cycle.
+
+The size follows from the reservations. At one record-writing quad a cycle, five entries are
+always counted, for the quads in Q2 to Q5 and for the record inserted in the cycle before, which
+drains at the earliest one cycle after its insert. The other five hold records that wait, either
+because Q2 is reading their bank or because a record of the same pair of banks in a lower slot
+drains first. In random block order over four banks such waits are short, so five entries make a
+wait of Q1 rare, and the two drains empty the buffer faster than one insert a cycle fills it.
 
 Q2 reads the bank and looks up the buffer in the same cycle, and a buffered record wins over the
 bank. A quad held in Q2 repeats both in every hold cycle, and no drain goes to the bank that Q2 is
@@ -496,14 +505,38 @@ exact max_depth.
 Throughput
 ==========
 
-The rates follow from the row slots (see the table under Row slots). At LANES = 16 a slice takes
-one quad a cycle, and one in two cycles when all quads touch their rows. Allocations write a row,
-so they too go at most one in two cycles. A collapse frees its entry at Q5 without touching the
-row.
+The rates follow from the row slots (see the table under Row slots) and from the summary banks.
+At LANES = 16 a slice takes one quad a cycle while its quads spread over the four summary banks,
+as in raster order or in random order over a tile's blocks, and one in two cycles when all quads
+touch their rows. Allocations write a row, so they too go at most one in two cycles. A collapse
+frees its entry at Q5 without touching the row.
+
+The condition on the banks comes from their single port. Every quad reads its bank in Q2, and a
+quad that writes its record writes the same bank later, through the write buffer. A stream of
+record-writing quads whose blocks all fall in one bank therefore needs two accesses of that bank
+a quad, and runs at about 500 quads per 1,000 cycles. It goes faster only where a record replaces
+one of the same block still in the buffer, which needs no bank write of its own. In random order
+over banks 0 and 2, a record drains only while Q2 reads the other bank or no bank, and the rate
+lies between the two. Over banks 0 and 1, which share a drain, it is lower still.
 
 The cluster testbench reports the quads accepted per 1,000 cycles, as the least over the eight
-slices, in the sustained summary phase (``quads_per_kcycle``) and in the peak phase
-(``refine_quads_per_kcycle``). The goals are 990 and 490.
+slices. ``quads_per_kcycle`` is the least of the sustained summary phase (rotating over the four
+banks, with rejects) and a phase of uniform rewrites in random order over a tile's 256 blocks (a
+fresh shuffle of the 256 for every 256 quads, counted over 2,400 cycles after the first 200), and
+``refine_quads_per_kcycle`` is that of the peak phase. The goals are 990 and 490. The bench also
+prints the rate of the same stream over banks 0 and 2 (the 128 blocks of even x) and on bank 0
+(its 64 blocks), which have no goal.
+
+============================================  ======================
+stream                                        quads per 1,000 cycles
+============================================  ======================
+four banks in turn, 30% rejects               998
+uniform rewrites, random order, four banks    999
+uniform rewrites, random order, banks 0, 2    883
+uniform rewrites, random order, bank 0        522
+============================================  ======================
+
+The figures are the least over the slices in the cluster testbench's workload run (seed 1).
 
 LANES values
 ------------
@@ -544,8 +577,8 @@ Misses
 
 Misses block the slice. Q4 declares a miss when the record is invalid or its tag differs, and when
 the quad would allocate and no entry would be left after the pick that Q5 makes in the same cycle
-(a collapse at Q5 in that cycle is not counted). The miss flushes Q1 to Q4 and gives back their
-write-buffer reservations. Once the miss has been served, those quads come again from the replay
+(a collapse at Q5 in that cycle is not counted). The miss flushes Q1 to Q4, and the quads in Q2 to
+Q4 give back their write-buffer reservations (the quad in Q1 has none yet). Once the miss has been served, those quads come again from the replay
 buffer in their order.
 
 Tag miss
@@ -571,7 +604,8 @@ are given under L2 layout.
 No free entry
 -------------
 
-The miss unit first checks the free map again. If an entry has become free in the meantime, it
+The miss unit first waits, as for a tag miss, until Q5, the row stages and the write buffer are
+empty, and then checks the free map again. If an entry has become free in the meantime, it
 does nothing and the quads replay. Otherwise it evicts a refined block. The victim entry comes
 from a rotating pointer, which is 0 after reset and moves on by one at each eviction, and the
 owner table gives the record that holds it. That record is written back if dirty (record, then
@@ -594,7 +628,8 @@ that, so a command written just after another one waits for it and then runs as 
 counts are in *Modillion-VBW ports and registers*, section Cluster registers.
 
 A slice starts the command when its FIFO and pipeline are empty and its clear after reset is done,
-and it pops nothing from the FIFO while the command runs. The sweep visits sets 0 to 255, with
+and it pops nothing from the FIFO while the command runs. Like a miss, the sweep first waits until
+Q5, the row stages and the write buffer are empty. The sweep visits sets 0 to 255, with
 banks 0 to 3 inside each set. A flush writes back each valid dirty record, with its row if it is
 refined, and stores the record again with ``dirty`` clear. An invalidate writes back in the same
 way, writes each valid record as zero and at the end frees all entries. The slice answers after
@@ -748,9 +783,12 @@ die                                    core and two rows (0.54 um) each side, 15
 cell density outside the macros        5,508 / (35,495 - 16,854) = 30%
 =====================================  ==============================================
 
-The core height is a whole number of row pairs, so that both edges end on a VSS rail. The
-floorplan script computes the same figures from the synthesized netlist. The master has its
-spine-facing edge to the east.
+The core height is a whole number of row pairs, so that both edges end on a VSS rail. At RTL
+freeze the floorplan script computed these figures from the synthesized netlist (8,631 um2 of
+cells), which gave a core of 159.03 by 254.88 um. The die-area goal holds that outline, so the
+script now keeps it, and a later netlist changes only the starting utilization (63.6% with the
+ten-entry write buffer), which the floorplan check holds within one point of 63%. The master has
+its spine-facing edge to the east.
 
 Macro placement
 ---------------
@@ -1130,8 +1168,8 @@ These are the known limits of the design as built, listed so that later work can
   are mostly registers, among them 4,100 flops of read splitting (two 256-bit beats for each
   slice), which are needed because RREADY is held high. The slice outline under Floorplan is
   derived from the estimate. At the same 0.162 um2 a cell the trial count would give a core of
-  about 158 by 253 um (derived), and the floorplan script takes its figures from the synthesized
-  netlist.
+  about 158 by 253 um (derived), and the floorplan script keeps the outline that the netlist of
+  RTL freeze gave.
 * Eviction ignores use. The victim of a no-entry miss comes from a rotating pointer, so a busy
   refined block can be evicted, and its record is invalidated even when it is clean, so its next
   quad reads it again from L2.
@@ -1143,8 +1181,8 @@ These are the known limits of the design as built, listed so that later work can
 * Quads taken in the 7 cycles between the fall of ``core_rst_n`` and the fall of ``quad_ready``
   are lost with the rest of the traffic, because the pin is synchronized before it acts. No quad
   is taken while the skid buffers are in reset.
-* Write-buffer entries 6 and 7 never hold a record. Free entries count the reservations of Q2 to
-  Q5, and the buffer drains whenever Q2 does not read, so at most six are occupied (a search over
-  buffer occupancy and the Q2 to Q5 states, and a probe over every bench run, both found six).
-  The eight entries of the reviewed plan are kept until a change to six has its own review.
+* Record-writing quads whose blocks fall in one or two summary banks go slower than one a cycle,
+  because each needs a read and a write of its single-port bank (see Throughput). In the cluster
+  testbench they reach 883 quads per 1,000 cycles in random order over banks 0 and 2 and 522 on
+  bank 0, against the goal of 990.
 * A record fill ignores ``mem_rsp_last``, so a wrong last flag on a one-beat response is not seen.
