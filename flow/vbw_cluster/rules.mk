@@ -53,7 +53,7 @@ $(CLUSTER)/7_clock.odb: $(call stamp,$(CLUSTER)/6_placed.odb flow/lib/clock.tcl 
 	$(CLUSTER_BACKEND))
 $(CLUSTER)/8_groute.odb: $(call stamp,$(CLUSTER)/7_clock.odb flow/lib/groute.tcl $(CLUSTER_BACKEND))
 $(CLUSTER)/8_route.odb: $(call stamp,$(CLUSTER)/8_groute.odb flow/lib/route.tcl $(CLUSTER_BACKEND))
-$(CLUSTER)/8_eco.odb: $(call stamp,$(CLUSTER)/8_route.odb flow/lib/eco.tcl $(CLUSTER_BACKEND))
+$(CLUSTER)/8_eco.odb: $(call stamp,$(CLUSTER)/8_route.odb flow/lib/eco.tcl $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_BACKEND))
 $(CLUSTER)/9_final.odb: $(call stamp,$(CLUSTER)/8_eco.odb flow/lib/final.tcl $(CLUSTER_BACKEND))
 
 cluster_stage_script = $(if $(filter global,$(1)),$(CLUSTER_FLOW)/global.tcl,flow/lib/$(1).tcl)
