@@ -5,7 +5,8 @@
 # hold arc already holds that slice's own margin. Hold repair before routing still puts buffers on
 # some of them that the extracted wires show to be surplus, and each costs setup at SS on paths
 # that have little. As in the slice, each path gives up hold buffers from the slice end while its FF
-# hold slack stays at least 5 ps above the margin.
+# hold slack stays at least 5 ps above the margin. The buffers are taken out in the database, since
+# the resizer keeps a buffer that an input port drives.
 set db_block [ord::get_db_block]
 extract_routed
 set surplus {}
@@ -49,7 +50,20 @@ if {[llength $surplus] > 0} {
     }
   }
   global_route -start_incremental
-  remove_buffers [get_cells $surplus]
+  foreach name $surplus {
+    set inst [$db_block findInst $name]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set loads [lmap term [$out_net getITerms] { expr {[$term getInst] eq $inst ? [continue] : $term} }]
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    foreach term $loads {
+      $term disconnect
+      $term connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+  }
   foreach inst $fixed {
     $inst setPlacementStatus PLACED
   }
