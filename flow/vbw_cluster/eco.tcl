@@ -6,8 +6,8 @@
 # some of them that the extracted wires show to be surplus, and each costs setup at SS on paths
 # that have little. As in the slice, each path gives up hold buffers from the slice end while its FF
 # hold slack stays at least 5 ps above the margin. The buffers are taken out in the database, since
-# the resizer keeps a buffer that an input port drives. The driver side moves onto the buffer's
-# output net, because the port buffer behind it is fixed and cannot change nets.
+# the resizer keeps a buffer that an input port drives. The port buffer behind such a buffer is
+# marked dont_touch, which is lifted only while its input moves onto the port's net.
 set db_block [ord::get_db_block]
 extract_routed
 set surplus {}
@@ -55,20 +55,19 @@ if {[llength $surplus] > 0} {
     set inst [$db_block findInst $name]
     set in_net [[$inst findITerm A] getNet]
     set out_net [[$inst findITerm Y] getNet]
-    set drivers [lmap term [$in_net getITerms] { expr {[$term getInst] eq $inst ? [continue] : $term} }]
-    set ports [$in_net getBTerms]
+    set loads [lmap term [$out_net getITerms] { expr {[$term getInst] eq $inst ? [continue] : $term} }]
     [$inst findITerm A] disconnect
     [$inst findITerm Y] disconnect
-    foreach term $drivers {
+    foreach term $loads {
+      set load [$term getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $term disconnect
-      $term connect $out_net
-    }
-    foreach port $ports {
-      $port disconnect
-      $port connect $out_net
+      $term connect $in_net
+      $load setDoNotTouch $kept
     }
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $in_net
+    odb::dbNet_destroy $out_net
   }
   foreach inst $fixed {
     $inst setPlacementStatus PLACED
