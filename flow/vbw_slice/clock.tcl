@@ -142,4 +142,106 @@ foreach leaf [lsort -real -decreasing -index 2 $leaves] {
   puts $report [format "late leaf %s: %d port registers, %d levels up, mean arrival %.1f ps (was %.1f)" \
     [$buffer getName] [llength $pins] $levels [mean_arrival $pins] $before]
 }
+
+# Late leaves that stay late
+# One level up can be no better while a net further up is, so a leaf that is still late tries the
+# nets above it in turn and takes the first that brings its port registers to the mean or before it
+# within the clock pins' slew limit, or else the one that brings them closest. Delay buffers then go
+# in front of the leaf, one at a time beside it, while each brings them closer to the mean. What is
+# left late takes stronger buffers below, the leaf first and then each buffer above it in turn. The
+# first export stage's leaves sat up to 45 ps late behind BUFx4f and BUFx6f buffers on long wires.
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set delays 0
+foreach leaf [lsort -real -decreasing -index 2 $leaves] {
+  lassign $leaf buffer pins
+  set before [mean_arrival $pins]
+  if {$before - $mean < 0.5 * $band} continue
+  set input [$buffer findITerm A]
+  set home [$input getNet]
+  set best $home
+  set best_gap [expr {abs($before - $mean)}]
+  set driver [net_driver $home]
+  while {$driver ne "" && [lsearch -exact $clock_buffers [[$driver getMaster] getName]] >= 0} {
+    set upper [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    set net_slew 0.0
+    foreach load [get_pins -of_objects [get_nets [$upper getName]] -filter "direction == input"] {
+      set net_slew [expr {max($net_slew, [get_property $load slew_max_rise])}]
+    }
+    set arrival [mean_arrival $pins]
+    if {$net_slew <= $clock_pin_slew && $arrival <= $mean} {
+      set best $upper
+      break
+    }
+    if {$net_slew <= $clock_pin_slew && abs($arrival - $mean) < $best_gap} {
+      set best $upper
+      set best_gap [expr {abs($arrival - $mean)}]
+    }
+    set driver [net_driver $upper]
+  }
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  set added 0
+  while {$mean - [mean_arrival $pins] >= 0.5 * $band} {
+    set gap [expr {abs([mean_arrival $pins] - $mean)}]
+    set name "clock_leaf_delay_$delays"
+    set delay [odb::dbInst_create $db_block $delay_master $name]
+    set box [$buffer getBBox]
+    $delay setLocation [$box xMin] [$box yMin]
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $db_block "${name}_net"]
+    $net setSigType CLOCK
+    set upstream [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$delay findITerm A] connect $upstream
+    [$delay findITerm Y] connect $net
+    estimate_parasitics -placement
+    if {abs([mean_arrival $pins] - $mean) >= $gap} {
+      $input disconnect
+      $input connect $upstream
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    incr delays
+    incr added
+  }
+  puts $report [format "late leaf %s: input on %s, %d delay buffers, mean arrival %.1f ps (was %.1f)" \
+    [$buffer getName] [[$input getNet] getName] $added [mean_arrival $pins] $before]
+}
+
+set ladder {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+foreach leaf [lsort -real -decreasing -index 2 $leaves] {
+  lassign $leaf buffer pins
+  set before [mean_arrival $pins]
+  if {$before - $mean < 0.5 * $band} continue
+  set sized 0
+  set inst $buffer
+  while {$inst ne "" && [mean_arrival $pins] - $mean >= 0.5 * $band} {
+    set step [lsearch -exact $ladder [[$inst getMaster] getName]]
+    if {$step >= 0 && $step < [llength $ladder] - 1} {
+      set old [$inst getMaster]
+      set arrival [mean_arrival $pins]
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+      estimate_parasitics -placement
+      if {abs([mean_arrival $pins] - $mean) < abs($arrival - $mean)} {
+        incr sized
+        continue
+      }
+      $inst swapMaster $old
+      estimate_parasitics -placement
+    }
+    set inst [net_driver [[$inst findITerm A] getNet]]
+    if {$inst ne "" && [lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} {
+      set inst ""
+    }
+  }
+  puts $report [format "late leaf %s: %d size steps, mean arrival %.1f ps (was %.1f)" [$buffer getName] $sized \
+    [mean_arrival $pins] $before]
+}
 close $report
