@@ -85,3 +85,9 @@ cluster-t3,2026-12-24,unhashed,16,global route,-19.4,-601.9,-12.7,,,16120,98064,
 cluster-t4,2026-12-24,unhashed,16,final,46.8,0.0,7.0,0,0,15836,96502,2026-12-24-clock-trunk-trials.rst,"t2 with entry rows and a pin buffer at the middle channel's west end (grid halo 1 um there, band columns removed from that channel); no clock-path slew; mean register arrival at SS 501.5 ps; branch clock-entry, not merged, no sign-off"
 slice-t1,2026-12-24,unhashed,16,final,12.9,0.0,6.7,0,0,12285,75921,2026-12-24-clock-trunk-trials.rst,"slice-f13 with its corridor columns on their M5 tracks (they stood 12 nm west); slice tree 13 ps deeper in this draw; branch clock-entry, no sign-off"
 cluster-t5,2026-12-24,unhashed,16,final,7.9,0.0,7.6,0,0,15581,98696,2026-12-24-clock-trunk-trials.rst,"cluster-t4 on slice-t1; mean register arrival at SS 526.6 ps in the flow's report; branch clock-entry, no sign-off"
+slice-f14,2026-12-25,6d7d4de,16,final,5.7,0.0,7.8,0,0,12651,77101,2026-12-25-write-buffer-axi-reset.rst,"ten-entry write buffer with two drains; outline of RTL freeze, 63.6% starting utilization; ECO setup repair at 5 ps (-0.1 ps at 0 ps); first export stage's leaves up to 60.6 ps after the mean"
+cluster-f10,2026-12-25,6d7d4de,16,final,-47.7,-13215.2,8.2,0,0,16000,99511,2026-12-25-write-buffer-axi-reset.rst,"AXI4 valids forced low by core_rst_n, on slice-f14; column ends miss through the slice's exp_in setup arc (ten hold buffers); flow mean register arrival 551.7 ps at SS"
+slice-f15,2026-12-25,0cbf678,16,final,8.3,0.0,7.8,0,0,12564,76041,2026-12-25-write-buffer-axi-reset.rst,"slice-f14 with 1,075 surplus exp_in hold buffers listed for removal by the ECO; sign-off FAIL on port-register skew (62.0 ps at SS, first export stage)"
+cluster-f11,2026-12-25,0cbf678,16,final,-0.5,-0.5,8.4,0,0,16052,99954,2026-12-25-write-buffer-axi-reset.rst,"on slice-f15; column end exp_in_data[199] misses behind a cluster hold buffer with 52.2 ps of FF hold slack"
+cluster-f12,2026-12-25,2abd142,16,final,0.6,0.0,8.4,0,0,15979,99016,2026-12-25-write-buffer-axi-reset.rst,"cluster-f11 with 938 surplus column-end hold buffers taken out in the database; worst path axi_bvalid into u_mem_write.b_resp[0]; flow slews 15"
+slice-f16,2026-12-25,6d1537e,16,final,12.8,0.0,7.6,0,0,12612,76980,2026-12-25-write-buffer-axi-reset.rst,"slice-f15 with late port-register leaves moved up the tree and delayed (six leaves, nine BUFx4f); port registers -32.6 to +20.1 ps about the mean in the flow; SIGNOFF PASS, 28 checks (setup +18.1 ps, hold +7.4 ps, port skew 30.2 ps, IR 0.278%, 94.23 mW)"

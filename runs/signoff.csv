@@ -20,15 +20,15 @@ vbw_cluster,wire_length_um,2.2839e+06
 vbw_slice,bench_cycles,10666
 vbw_slice,bench_peak_from_ns,1697.7
 vbw_slice,bench_peak_to_ns,1879.2
-vbw_slice,cell_area_um2,12209.1
+vbw_slice,cell_area_um2,12611.8
 vbw_slice,core_area_um2,40533.6
 vbw_slice,die_area_um2,40981.8
 vbw_slice,excepted_endpoints,0
 vbw_slice,exceptions,2
-vbw_slice,hold_slack_ns,0.008287
+vbw_slice,hold_slack_ns,0.007446
 vbw_slice,period_ns,0.709
-vbw_slice,power_mw,94.5625
-vbw_slice,setup_slack_ns,0.0156
-vbw_slice,synth_cells,51354
-vbw_slice,timed_endpoints,76942
-vbw_slice,wire_length_um,915581
+vbw_slice,power_mw,94.2261
+vbw_slice,setup_slack_ns,0.018056
+vbw_slice,synth_cells,53535
+vbw_slice,timed_endpoints,78034
+vbw_slice,wire_length_um,943289
