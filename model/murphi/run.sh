@@ -84,16 +84,14 @@ mutate "$build/pipeline_deep.m" -e 's/^  DEEP : false;/  DEEP : true;/'
 check pipeline_collide "$source"
 check pipeline_deep "$build/pipeline_deep.m"
 
-mutate "$build/pipeline_no_tracker.m" -e 's/^  return (q2.valid & set_of(q2.block) = s)/  return false \& (q2.valid \& set_of(q2.block) = s)/'
+mutate "$build/pipeline_no_tracker.m" -e 's/^  return (q2.valid & index_of(q2.block) = i)/  return false \& (q2.valid \& index_of(q2.block) = i)/'
 expect_error pipeline_no_tracker "$build/pipeline_no_tracker.m" "outcome taken on an old record"
 
-mutate "$build/pipeline_oldest_probe.m" -e 's/^      if set_of(buffer\[i\].tag) = s then$/      if set_of(buffer[i].tag) = s \& !hit then/'
-expect_error pipeline_oldest_probe "$build/pipeline_oldest_probe.m" "outcome taken on an old record"
+mutate "$build/pipeline_no_replace.m" -e 's/^      if index_of(buffer\[i\].tag) = index_of(b) then$/      if false then/'
+expect_error pipeline_no_replace "$build/pipeline_no_replace.m" "outcome taken on an old record"
 
-mutate "$build/pipeline_single_read.m" \
-  -e 's/^    if q2.valid then$/    if q2.valid \& q2.age = 0 then/' \
-  -e 's/(!q2.valid & buffer_count > 0)/((!q2.valid | q2.age > 0) \& buffer_count > 0)/g'
-expect_error pipeline_single_read "$build/pipeline_single_read.m" "record taken from read data after a write cycle"
+mutate "$build/pipeline_single_read.m" -e 's/^    if q2.valid then$/    if q2.valid \& q2.age = 0 then/'
+expect_error pipeline_single_read "$build/pipeline_single_read.m" "record taken without a read in the cycle before"
 
 mutate "$build/pipeline_fill_no_entry.m" -e '/^procedure fill/,/^end;/{/write_back(owner\[lowest_used()\]);/d}'
 expect_error pipeline_fill_no_entry "$build/pipeline_fill_no_entry.m" "no free entry"

@@ -1,29 +1,33 @@
 -- Slice pipeline Q1 to Q8, one rule firing per core clock cycle
 
 const
-  -- With DEEP every block has a set of its own, so three quads fit in Q2 to
-  -- Q5 and a fourth waits in Q1. Without it blocks 0 and 2 share set 0, and
-  -- tag misses evict.
+  -- With DEEP every block has a cache index of its own, so three quads fit in
+  -- Q2 to Q5 and a fourth waits in Q1. Without it blocks 0 and 2 share an
+  -- index, and tag misses evict.
   DEEP : false;
 
   BLOCK_COUNT : 3;
-  SET_COUNT : DEEP ? 3 : 2;
+  INDEX_COUNT : DEEP ? 3 : 2;
   ENTRY_COUNT : DEEP ? 2 : 1;
   REPLAY_SIZE : 4;
   VISIBLE_LIMIT : 8;
 
-  -- A lazy buffer may hold a record back in a cycle it could drain, as it
-  -- would behind an entry for a busy bank. The deep run drains eagerly to
-  -- stay under five minutes.
+  -- A lazy buffer may hold back the drain of a bank pair, as it would behind
+  -- a record for a bank or set that the model leaves out, but never while Q1
+  -- or the miss unit waits for it. The deep run drains eagerly to stay under
+  -- five minutes.
   LAZY_DRAIN : !DEEP;
+  HOLD_LIMIT : LAZY_DRAIN ? 1 : 0;
 
-  -- The design has eight entries. Three still let two records of one index
-  -- wait in the buffer next to a reservation.
+  -- The design has ten entries. Three still fill up with records and
+  -- reservations, so Q1 waits for an entry.
   BUFFER_SIZE : 3;
 
 type
   BlockId : 0..BLOCK_COUNT-1;
-  SetId : 0..SET_COUNT-1;
+  IndexId : 0..INDEX_COUNT-1;
+  BankId : 0..2;
+  PairId : 0..1;
   EntryId : 0..ENTRY_COUNT-1;
   BufferCount : 0..BUFFER_SIZE;
   ReplayCount : 0..REPLAY_SIZE;
@@ -79,12 +83,13 @@ var
   q7 : RowWrite;
   q8 : RowWrite;
 
-  bank : array [SetId] of Summary;
+  cache : array [IndexId] of Summary;
   read_data : Summary;
-  read_set : SetId;
+  read_index : IndexId;
 
   buffer_count : BufferCount;
   buffer : array [0..BUFFER_SIZE-1] of Summary;
+  buffer_free : BufferCount;
 
   free : array [EntryId] of boolean;
   owner : array [EntryId] of BlockId;
@@ -101,7 +106,8 @@ var
 
 -- Block placement
 
-function set_of(b : BlockId) : SetId;
+-- Blocks 0 and 2 share bank 0, in one set without DEEP and in two with it
+function index_of(b : BlockId) : IndexId;
 begin
   if DEEP then
     return b;
@@ -110,6 +116,21 @@ begin
     return 1;
   end;
   return 0;
+end;
+
+-- Block 1 has bank 1 without DEEP, which shares the drain of bank 0, and
+-- bank 2 with DEEP, which has the other drain
+function bank_of(i : IndexId) : BankId;
+begin
+  if i = 1 then
+    return DEEP ? 2 : 1;
+  end;
+  return 0;
+end;
+
+function pair_of(i : IndexId) : PairId;
+begin
+  return bank_of(i) / 2;
 end;
 
 -- Pipeline state queries
@@ -178,10 +199,10 @@ begin
   return n;
 end;
 
-function same_set_in_flight(s : SetId) : boolean;
+function same_index_in_flight(i : IndexId) : boolean;
 begin
-  return (q2.valid & set_of(q2.block) = s) | (q3.valid & set_of(q3.block) = s)
-       | (q4.valid & set_of(q4.block) = s) | (q5.valid & set_of(q5.block) = s);
+  return (q2.valid & index_of(q2.block) = i) | (q3.valid & index_of(q3.block) = i)
+       | (q4.valid & index_of(q4.block) = i);
 end;
 
 function q1_moves() : boolean;
@@ -189,10 +210,10 @@ begin
   if !q1.valid | miss_at_q4() | q4_holds() then
     return false;
   end;
-  if same_set_in_flight(set_of(q1.block)) then
+  if same_index_in_flight(index_of(q1.block)) then
     return false;
   end;
-  return buffer_count + reservations() < BUFFER_SIZE;
+  return buffer_free > 0;
 end;
 
 function q1_accepts() : boolean;
@@ -202,7 +223,7 @@ end;
 
 function buffer_waited() : boolean;
 begin
-  return miss = Draining | (q1.valid & buffer_count + reservations() >= BUFFER_SIZE);
+  return miss = Draining | (q1.valid & buffer_free = 0);
 end;
 
 function q3_enters_q4() : boolean;
@@ -210,20 +231,43 @@ begin
   return q3.valid & !miss_at_q4() & !q4_holds();
 end;
 
--- Newest buffered record of a set
-function probe_buffer(s : SetId; var found : Summary) : boolean;
-var hit : boolean;
+-- Write buffer lookup and drain pick
+
+-- A record replaces the buffered one of its index, so at most one matches
+function probe_buffer(i : IndexId; var found : Summary) : boolean;
 begin
-  hit := false;
-  for i := 0 to BUFFER_SIZE-1 do
-    if i < buffer_count then
-      if set_of(buffer[i].tag) = s then
-        found := buffer[i];
-        hit := true;
+  for slot := 0 to BUFFER_SIZE-1 do
+    if slot < buffer_count then
+      if index_of(buffer[slot].tag) = i then
+        found := buffer[slot];
+        return true;
       end;
     end;
   end;
-  return hit;
+  return false;
+end;
+
+function q2_reads(k : BankId) : boolean;
+begin
+  return q2.valid & bank_of(index_of(q2.block)) = k;
+end;
+
+-- Lowest slot of pair p whose bank Q2 is not reading, BUFFER_SIZE if none
+function drain_pick(p : PairId) : BufferCount;
+begin
+  for slot := 0 to BUFFER_SIZE-1 do
+    if slot < buffer_count then
+      if pair_of(index_of(buffer[slot].tag)) = p & !q2_reads(bank_of(index_of(buffer[slot].tag))) then
+        return slot;
+      end;
+    end;
+  end;
+  return BUFFER_SIZE;
+end;
+
+function can_drain(p : PairId) : boolean;
+begin
+  return drain_pick(p) < BUFFER_SIZE;
 end;
 
 -- Copies held by the pipeline, for the properties
@@ -238,9 +282,9 @@ begin
       end;
     end;
   end;
-  if bank[set_of(b)].state != Invalid then
-    if bank[set_of(b)].tag = b then
-      found := bank[set_of(b)];
+  if cache[index_of(b)].state != Invalid then
+    if cache[index_of(b)].tag = b then
+      found := cache[index_of(b)];
       return true;
     end;
   end;
@@ -265,8 +309,8 @@ begin
   if memory[b].record_current then
     return true;
   end;
-  if bank[set_of(b)].state != Invalid then
-    if bank[set_of(b)].tag = b & bank[set_of(b)].current then
+  if cache[index_of(b)].state != Invalid then
+    if cache[index_of(b)].tag = b & cache[index_of(b)].current then
       return true;
     end;
   end;
@@ -301,9 +345,9 @@ end;
 procedure supersede_record(b : BlockId);
 begin
   memory[b].record_current := false;
-  if bank[set_of(b)].state != Invalid then
-    if bank[set_of(b)].tag = b then
-      bank[set_of(b)].current := false;
+  if cache[index_of(b)].state != Invalid then
+    if cache[index_of(b)].tag = b then
+      cache[index_of(b)].current := false;
     end;
   end;
   for i := 0 to BUFFER_SIZE-1 do
@@ -327,11 +371,28 @@ begin
   w.valid := false;
 end;
 
+-- A record for an index already buffered replaces that entry and gives back
+-- its reservation. The cycle's drains are done first, so an entry that drains
+-- in this cycle is not replaced.
 procedure push_record(b : BlockId; state : RecordState; ptr : EntryId);
+var slot : BufferCount;
 begin
-  assert buffer_count < BUFFER_SIZE "write buffer overflow";
   supersede_record(b);
-  alias r : buffer[buffer_count] do
+  slot := buffer_count;
+  for i := 0 to BUFFER_SIZE-1 do
+    if i < buffer_count then
+      if index_of(buffer[i].tag) = index_of(b) then
+        slot := i;
+      end;
+    end;
+  end;
+  if slot < buffer_count then
+    buffer_free := buffer_free + 1;
+  else
+    assert buffer_count < BUFFER_SIZE "write buffer overflow";
+    buffer_count := buffer_count + 1;
+  end;
+  alias r : buffer[slot] do
     r.state := state;
     r.tag := b;
     r.dirty := true;
@@ -342,14 +403,13 @@ begin
     end;
     r.current := true;
   end;
-  buffer_count := buffer_count + 1;
 end;
 
 -- Miss unit
 
 procedure write_back(b : BlockId);
 begin
-  alias r : bank[set_of(b)] do
+  alias r : cache[index_of(b)] do
     assert r.state != Invalid & r.tag = b "victim is not in the bank";
     if r.dirty then
       memory[b].state := r.state;
@@ -393,7 +453,7 @@ procedure fill(b : BlockId);
 var e : EntryId;
 begin
   assert memory[b].record_current "fill returns a stale record";
-  alias r : bank[set_of(b)] do
+  alias r : cache[index_of(b)] do
     r.state := memory[b].state;
     r.tag := b;
     r.dirty := false;
@@ -418,8 +478,8 @@ end;
 procedure resolve_miss(b : BlockId; tag_miss : boolean);
 begin
   if tag_miss then
-    if bank[set_of(b)].state != Invalid then
-      write_back(bank[set_of(b)].tag);
+    if cache[index_of(b)].state != Invalid then
+      write_back(cache[index_of(b)].tag);
     end;
     fill(b);
   elsif free_entries() = 0 then
@@ -513,6 +573,7 @@ begin
     end;
     switch q.outcome
     case Reject:
+      buffer_free := buffer_free + 1;
     case Rewrite:
       push_record(q.block, Uniform, 0);
       latest_state[q.block] := Uniform;
@@ -551,18 +612,21 @@ end;
 
 -- One core clock cycle
 
-ruleset arrival : 0..BLOCK_COUNT; choice : Choice; drain : boolean do
+ruleset arrival : 0..BLOCK_COUNT; choice : Choice; hold01 : 0..HOLD_LIMIT; hold23 : 0..HOLD_LIMIT do
   rule "cycle"
-    (arrival = BLOCK_COUNT | (replay_count = 0 & q1_accepts()))
+    (hold01 = 1 -> (can_drain(0) & !buffer_waited()))
+    & (hold23 = 1 -> (can_drain(1) & !buffer_waited()))
     & (choice = RejectChoice | q3_enters_q4())
-    & (drain -> (!q2.valid & buffer_count > 0))
-    & ((!LAZY_DRAIN | buffer_waited()) -> (drain = (!q2.valid & buffer_count > 0)))
+    & (arrival = BLOCK_COUNT | (replay_count = 0 & q1_accepts()))
   ==>
   var
     flush : boolean;
     hold4 : boolean;
     move1 : boolean;
     found : Summary;
+    picks : array [PairId] of BufferCount;
+    kept : BufferCount;
+    remaining : array [0..BUFFER_SIZE-1] of Summary;
     n1 : Quad;
     n2 : Quad;
     n3 : Quad;
@@ -575,6 +639,14 @@ ruleset arrival : 0..BLOCK_COUNT; choice : Choice; drain : boolean do
     flush := miss_at_q4();
     hold4 := q4_holds();
     move1 := q1_moves();
+    picks[0] := BUFFER_SIZE;
+    picks[1] := BUFFER_SIZE;
+    if hold01 = 0 then
+      picks[0] := drain_pick(0);
+    end;
+    if hold23 = 0 then
+      picks[1] := drain_pick(1);
+    end;
     clear_quad(n1);
     clear_quad(n2);
     clear_quad(n3);
@@ -582,25 +654,14 @@ ruleset arrival : 0..BLOCK_COUNT; choice : Choice; drain : boolean do
     clear_quad(n5);
     clear_row_write(n6);
 
-    -- Q1 probe of the buffer as the quad leaves
-    if move1 then
-      n2 := q1;
-      undefine found;
-      n2.probed := probe_buffer(set_of(q1.block), found);
-      if n2.probed then
-        n2.probe := found;
-      end;
-      n2.captured := false;
-      n2.age := 0;
-    end;
-
-    -- Q3 record from the probe or from the previous cycle's read
+    -- Q3 record from the lookup or from the previous cycle's read
     if q3.valid & !q3.captured then
       if q3.probed then
         q3.rec := q3.probe;
       else
+        assert !isundefined(read_index) "record taken without a read in the cycle before";
         assert !isundefined(read_data.state) "record taken from read data after a write cycle";
-        assert read_set = set_of(q3.block) "record taken from another read";
+        assert read_index = index_of(q3.block) "record taken from another read";
         q3.rec := read_data;
       end;
       q3.captured := true;
@@ -614,20 +675,47 @@ ruleset arrival : 0..BLOCK_COUNT; choice : Choice; drain : boolean do
       row_current[q8.entry] := true;
     end;
 
-    -- Bank access: a read from Q2 every cycle it holds a quad, else one drain
+    -- Q2 bank read and buffer lookup, in every cycle it holds a quad. The
+    -- read data can be used only in the next cycle.
+    undefine read_data;
+    undefine read_index;
     if q2.valid then
-      read_data := bank[set_of(q2.block)];
-      read_set := set_of(q2.block);
-    elsif drain then
-      bank[set_of(buffer[0].tag)] := buffer[0];
-      for i := 0 to BUFFER_SIZE-2 do
-        buffer[i] := buffer[i+1];
+      read_index := index_of(q2.block);
+      read_data := cache[read_index];
+      undefine found;
+      q2.probed := probe_buffer(read_index, found);
+      if q2.probed then
+        q2.probe := found;
+      else
+        undefine q2.probe;
       end;
-      undefine buffer[BUFFER_SIZE-1];
-      buffer_count := buffer_count - 1;
-      undefine read_data;
-      undefine read_set;
     end;
+
+    -- Drains, one a bank pair. A drain takes the port of its bank, so a read
+    -- of that bank in the same cycle returns nothing.
+    for p : PairId do
+      if picks[p] < BUFFER_SIZE then
+        cache[index_of(buffer[picks[p]].tag)] := buffer[picks[p]];
+        if !isundefined(read_index) then
+          if bank_of(read_index) = bank_of(index_of(buffer[picks[p]].tag)) then
+            undefine read_data;
+          end;
+        end;
+        buffer_free := buffer_free + 1;
+      end;
+    end;
+
+    -- Records keep their arrival order, so the lowest slot is the oldest
+    undefine remaining;
+    kept := 0;
+    for slot := 0 to BUFFER_SIZE-1 do
+      if slot < buffer_count & slot != picks[0] & slot != picks[1] then
+        remaining[kept] := buffer[slot];
+        kept := kept + 1;
+      end;
+    end;
+    buffer := remaining;
+    buffer_count := kept;
 
     if q5.valid then
       take_effect(n6);
@@ -638,7 +726,9 @@ ruleset arrival : 0..BLOCK_COUNT; choice : Choice; drain : boolean do
       miss := Draining;
       miss_block := q4.block;
       miss_tag := q4.outcome = TagMiss;
-      clear_quad(n2);
+      if q2.valid then buffer_free := buffer_free + 1; end;
+      if q3.valid then buffer_free := buffer_free + 1; end;
+      if q4.valid then buffer_free := buffer_free + 1; end;
       older := replay_count;
       older_quads := replay;
       replay_count := 0;
@@ -673,7 +763,12 @@ ruleset arrival : 0..BLOCK_COUNT; choice : Choice; drain : boolean do
         n4.outcome := pick_outcome(q3, choice);
       end;
       n3 := q2;
-      if !move1 then
+      if move1 then
+        n2 := q1;
+        n2.captured := false;
+        n2.age := 0;
+        buffer_free := buffer_free - 1;
+      else
         n1 := q1;
       end;
     end;
@@ -717,8 +812,6 @@ ruleset arrival : 0..BLOCK_COUNT; choice : Choice; drain : boolean do
     -- Miss unit, once Q5 to Q8 and the buffer are empty
     if miss = Draining & !flush & !q5.valid & !q6.valid & !q7.valid & !q8.valid & buffer_count = 0 then
       resolve_miss(miss_block, miss_tag);
-      undefine read_data;
-      undefine read_set;
       miss := NoMiss;
       undefine miss_block;
       undefine miss_tag;
@@ -749,14 +842,15 @@ begin
   clear_row_write(q6);
   clear_row_write(q7);
   clear_row_write(q8);
-  for s : SetId do
-    undefine bank[s];
-    bank[s].state := Invalid;
+  for i : IndexId do
+    undefine cache[i];
+    cache[i].state := Invalid;
   end;
   undefine read_data;
-  undefine read_set;
+  undefine read_index;
   buffer_count := 0;
   undefine buffer;
+  buffer_free := BUFFER_SIZE;
   for e : EntryId do
     free[e] := true;
     undefine owner[e];
@@ -783,6 +877,9 @@ invariant "entry owned by its record's block"
       visible_refined(b, e) -> (!free[e] & owner[e] = b)
     end
   end;
+
+invariant "free count equals the entries neither buffered nor reserved"
+  buffer_free + buffer_count + reservations() = BUFFER_SIZE;
 
 invariant "a current copy of every block"
   forall b : BlockId do
