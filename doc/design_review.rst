@@ -349,8 +349,10 @@ that layout's netlist and parasitics without derates.
      - The pipeline model keeps one bank and three entries, so it cannot reach two drains in one
        cycle or a pair's pick.
      - low
-     - None yet. The model's description says what it leaves out.
-     - open
+     - The pipeline model now has three banks on two drains, the pair's pick, the replace rule
+       and the free count, in two configurations that each run under five minutes; no
+       configuration buffers records of all three banks at once.
+     - ``make model`` (both configurations pass; each new property failed once on a broken rule)
    * - DR-35
      - Four statements about resets at the ports were loose: ``axi_bready`` and ``axi_rready``
        edges, the meaning of the reset-to-port bound, ``core_rst_n`` as ARESETn, whose AXI4 release

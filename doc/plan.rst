@@ -372,8 +372,9 @@ New records go to the banks through a write buffer of ten entries. In every cycl
 two records: of the records for banks 0 and 1 whose bank Q2 is not reading, the one in the lowest
 slot, and likewise one for bank 2 or 3. A quad reserves an entry when it leaves Q1 and gives it back
 at Q5 if it is rejected or if its record replaces a buffered one, or when a miss flushes it from Q2
-to Q4. Q1 waits while no entry is free, so a record is never dropped. A record for an index that
-the buffer already holds replaces that entry, unless the entry drains in the same cycle.
+to Q4. Q1 waits while no entry is free, so a record is never dropped. A new record takes the lowest
+free slot. A record for an index that the buffer already holds replaces that entry, unless the
+entry drains in the same cycle.
 
 The size follows from the reservations. At one record-writing quad a cycle, five entries are
 always counted, for the quads in Q2 to Q5 and for the record inserted in the cycle before, which
