@@ -194,3 +194,34 @@ Not checked
   and the wait branch of the slave for this case stays uncovered.
 * Gate-level runs, the four-state simulations (their benches are separate and unchanged) and the
   Murphi models were not run.
+
+Cluster mutant 111
+==================
+
+The cluster's mutation check, ``signoff run signoff/vbw_cluster.toml --only
+bench,mutants -j 4`` on commit a3d7767, now passes with a second survivor beside 27::
+
+   PASS  mutants      3 of 3 items passed, 464 s
+         note: survivor 111 (control): rtl/vbw_read_split.sv:94: u_spine.memory[2].u_split.push stuck at 1 in 'push & write_pointer', in the logic of u_spine.memory[2].u_split.u_second_gate.enable
+
+With the mutant, the second entry of slice 2's read splitter loads the R data in every cycle in
+which the write pointer is 1, not only when a row beat is pushed. No port can show this, because
+the pointer is 1 only while the second entry is free or is sending its upper half in that cycle.
+A row read returns four beats (ARLEN 3) and a slice has at most one read outstanding, so each row
+starts with an empty buffer and both pointers at 0. The first beat sends its low half straight
+through, so the buffer holds one entry at most until the third beat. If the third beat fills it,
+the second entry is the head and its low half has just gone out. Its upper half goes out in the
+next cycle and the entry is freed at the edge where that cycle's extra load lands. The fourth
+beat takes the pointer back to 0, and record beats pass an empty buffer. A core reset clears the
+splitter, and the L2 side shares that reset, so no beat of an abandoned read arrives later. The
+mutation check's proof leaves the AXI4 inputs free, and there a fifth beat of a row burst does
+expose the mutant, which is why the check cannot prove it equivalent.
+
+We enumerated the splitter's control states with the four row beats at any spacing and found no
+cycle in which the extra load overwrites a waiting second entry. In a scratch copy of the RTL, a
+shadow register loaded as the mutant loads the second entry was compared with the real entry in
+each cycle in which the second entry drives the link. Over the seven runs the mutant's extra loads
+came 385 times (43 in slice 2), the second entry drove the link in 571 cycles, and the two never
+differed. A scratch copy with the mutant itself passed all seven runs. The bench is unchanged, and
+mutant 111 stays a survivor. The check scores 96.7% (29 of 30) over all modules and 95% (19 of 20)
+in the control draw, with two more proved equivalent by the check itself.
