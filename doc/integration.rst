@@ -11,10 +11,14 @@ what the chip team needs to place, clock, power and connect the twelve copies. T
 and registers are specified in *Modillion-VBW ports and registers*, and the floorplan, budgets and
 power are derived in *Modillion-VBW specification*.
 
-Both levels are signed off: release 1.0 (commit 1bdf6b1, ``make signoff`` from a clean checkout)
-ended SIGNOFF PASS for the slice and for the cluster, and the project's own checks passed. Each
-figure below names the run that made it; where a figure comes from an earlier run of the same
-layout, the release run read the same value unless a row says otherwise. Figures that rest on the SRAM's typical-only model or on its power
+Release 1.0 (commit 1bdf6b1, ``make signoff`` from a clean checkout) ended SIGNOFF PASS for the
+slice and for the cluster, and the project's own checks passed. Its RTL had two faults that are
+mended since: the summary write buffer now holds ten entries with two drains a cycle, and
+``core_rst_n`` forces the AXI4 valids low. Both levels were laid out again from that RTL (slice-f16
+and cluster-f13), and the README gives their sign-off state. Each figure below names the run that
+made it; where a figure comes from an earlier run of the same layout, the release run read the same
+value unless a row says otherwise. The interface and the floorplan are the same in the new
+layouts. Figures that rest on the SRAM's typical-only model or on its power
 estimates are marked as estimates.
 
 
@@ -619,7 +623,8 @@ estimates.
 Known misses
 ============
 
-The sign-off's pending list is empty: release 1.0 signed off both levels with no open item.
+The sign-off's pending list is empty. Release 1.0 signed off both levels with no open item, and the
+layouts of the mended RTL are judged in the README, which lists what has not been run on them.
 
 The clock trunk also has open findings that are not sign-off misses. The routed trunk's halves
 differ, so the rows' slice pins spread over 31 ps at SS where the estimate reads them within
