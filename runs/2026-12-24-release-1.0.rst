@@ -25,7 +25,7 @@ scan shift, every chain     pass at both levels           8 s and 30 s
 flat timing (SS, TT, FF;    pass in all six runs          192 s
 func, shift)
 four-state reset            pass at both levels           1 s
-equivalence (eqcheck)       pass at both levels           94 s
+equivalence (make equiv)    pass at both levels           94 s
 IR maps at 1.25 times peak  written at both levels        3 s and 18 s
 =========================== ============================= =======================================
 
