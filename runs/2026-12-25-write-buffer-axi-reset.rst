@@ -160,8 +160,11 @@ path: ``axi_bvalid`` passes five buffers (165 ps at SS) before the enable of ``b
 hold buffer after it, into a register clocked 53 ps before the mean that the port budget counts
 from. The flow's own report read that path at +0.6 ps and the link stage's hold at +8.4 ps, so
 sign-off and flow part by about 12 ps on this layout, while on cluster-f13 they agree within 2 ps.
-The run's routing, clocks and levels checks had not ended when this record was written, and levels
-would fail on slice-f15's run.
+The run ended ``SIGNOFF FAIL vbw_cluster (not signed off): 26 passed; failed: routing, slack,
+levels``. Levels failed on slice-f15's run. The routing check's DRC-rule router was killed (exit -9)
+by the memory guard that this work ran beside it, so it has no verdict. Clocks passed 16 of 16
+(port-register skew 18.1 ps, clock slew 34.7 ps), and IR passed at 1.822% on VDD (12.8 mV at
+``u_slice0``) and 1.526% on VSS at 800.22 mW, with each slice at slice-f15's 94.09 mW.
 
 Not run on the new layouts: a whole cluster sign-off, ``make signoff`` from a clean checkout, the
 cluster's IR maps and ``signoff run --release`` at either level.
