@@ -3,7 +3,10 @@
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
+
+# No target is intermediate, so none is deleted. Under .SECONDARY every target was intermediate, and make
+# then counted a stamp's phony prerequisite as a change: the cluster's goals redid the slice's stages.
+.NOTINTERMEDIATE:
 .DEFAULT_GOAL := slice
 
 include tools/tools.mk
