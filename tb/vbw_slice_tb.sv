@@ -1167,22 +1167,30 @@ module vbw_slice_tb;
     wait_pipeline_idle();
 
     step = 0;
-    rewrite_stream(4, 2400, step, rate);
+    rewrite_stream(4'b1111, 0, 2400, step, rate);
     $display("random-order rewrites, four banks: %0d quads in 1000 cycles", rate);
     if (rate < summary_rate_goal)
       fail($sformatf("random-order rewrites over four banks took %0d quads in 1000 cycles, goal %0d", rate,
                      summary_rate_goal));
 
     // Two banks and one bank have no goal, because a bank cannot take a read and a write in one cycle
-    rewrite_stream(2, 1000, step, rate);
+    rewrite_stream(4'b0101, 0, 1000, step, rate);
     $display("random-order rewrites, two banks: %0d quads in 1000 cycles", rate);
-    rewrite_stream(1, 1000, step, rate);
+    rewrite_stream(4'b0001, 0, 1000, step, rate);
     $display("random-order rewrites, one bank: %0d quads in 1000 cycles", rate);
+
+    // Raster order along the even block rows alternates banks 0 and 1, which share one drain. A record of the
+    // bank that Q2 reads must not hold back one of the other bank, or the rate falls well below a quad a cycle.
+    rewrite_stream(4'b0011, 1, 1000, step, rate);
+    $display("raster-order rewrites, banks 0 and 1: %0d quads in 1000 cycles", rate);
+    if (rate < summary_rate_goal)
+      fail($sformatf("raster-order rewrites over banks 0 and 1 took %0d quads in 1000 cycles, goal %0d", rate,
+                     summary_rate_goal));
   endtask
 
-  // Quads are offered every cycle and counted after the first 200. Each block of the set comes once a lap in a
-  // fresh order, and each quad lies in front of the one before.
-  task automatic rewrite_stream(int banks, int window, inout int step, output int rate);
+  // Quads are offered every cycle and counted after the first 200. Each block of the set comes once a lap, in a
+  // fresh order or in raster order, and each quad lies in front of the one before.
+  task automatic rewrite_stream(logic [3:0] banks, bit raster, int window, inout int step, output int rate);
     logic [25:0] blocks[$];
     logic [25:0] lap[$];
     longint start;
@@ -1190,9 +1198,9 @@ module vbw_slice_tb;
     logic [25:0] swap;
     int pick;
 
-    // Bank 0, banks 0 and 2, or all four
+    // Block k sits at (k % 16, k / 16) in the tile, so its bank {y[0], x[0]} is {k[4], k[0]}
     for (int k = 0; k < 256; k++)
-      if (banks == 4 || (k % 2 == 0 && (banks == 2 || (k / 16) % 2 == 0)))
+      if (banks[{k[4], k[0]}])
         blocks.push_back(rewrite_tile_block(k));
 
     start = cycle;
@@ -1201,7 +1209,7 @@ module vbw_slice_tb;
       while (quad_specs.size() < QUAD_CREDITS) begin
         if (lap.size() == 0) begin
           lap = blocks;
-          for (int i = lap.size() - 1; i > 0; i--) begin
+          for (int i = lap.size() - 1; i > 0 && !raster; i--) begin
             pick = rng.range(0, i);
             swap = lap[i];
             lap[i] = lap[pick];
