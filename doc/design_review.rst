@@ -313,8 +313,9 @@ that layout's netlist and parasitics without derates.
      - The plan now says that each pair drains the lowest-slot record among those whose bank Q2 is
        not reading, which is what the RTL does. The reviewer's model gives 1,000 for block-row
        order with that rule.
-     - slice bench, test=same_bank (four-bank rotation and random order); no bench stream
-       alternates the two banks of one pair, which stays open
+     - slice bench, run test=same_bank (raster-order rewrites alternating banks 0 and 1, 1000
+       against the goal of 990 at seed 1, and 793 on a copy of the RTL with the literal rule, which
+       fails)
    * - DR-30
      - The plan's sizing argument said a record waits only while Q2 reads its bank, which is false
        when a lower slot of the same pair drains first, and it left the order of the rate phase
