@@ -249,7 +249,7 @@ that layout's netlist and parasitics without derates.
      - high
      - Open in the signed-off layout. An entry buffer within about 70 um of the pin needs rows and
        a supply in the channel's west end, which the plain channel does not have. Trial
-       cluster-t4 (branch ``clock-entry``) puts seven entry rows there, lets the grid into the
+       cluster-t4 puts seven entry rows there, lets the grid into the
        middle channel through a 1 um halo and places a BUFx16f beside the pin: its input slew is
        18 ps and the old entry buffer's 44 ps. Not signed off. Sign-off's electrical check passes
        on cluster-f8; the 60 ps is the project's SDC limit on clock paths.

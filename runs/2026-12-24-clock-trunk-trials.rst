@@ -6,8 +6,8 @@ Four trials on the cluster's clock trunk, against the review findings DR-23 (the
 DR-24 (slew at the slice taps) and DR-25 (the routed trunk's halves differ). Each is cluster-f9's scripts with one change,
 built with ``make cluster-final`` at 8 threads in a worktree of its own, on slice-f13. None of them
 is merged: the release run signs off cluster-f9, and a change to the trunk needs a whole sign-off
-run of its own. The last, cluster-t4, stands on branch ``clock-entry`` as two commits, one in
-``tools/`` and one in ``flow/``. The figures are the flow's own reports (``reports/9_final.txt``, and the max-slew
+run of its own. The trials' scripts are not in the repository, so each section below gives its
+change in enough detail to build it again. The figures are the flow's own reports (``reports/9_final.txt``, and the max-slew
 violators of a timing session on ``9_final`` with its SPEF at SS and FF), not sign-off.
 
 Cause of the asymmetry
@@ -105,7 +105,7 @@ The slice's corridor columns on their tracks (slice-t1, cluster-t5)
 The slice's one-track M5 columns in its export corridor stand 12 nm west of their tracks in
 slice-f13 (each column's centre 36 nm past a track on the 48 nm pitch, read from ``3_grid``),
 because the slice's grid script took half the column's width off the stripe offset, which already
-counts to the stripe's centre. Branch ``clock-entry`` also carries that fix; the 52 columns then
+counts to the stripe's centre. Cluster-t4's scripts carried that fix too, and the 52 columns then
 stand on their tracks and the grid check finds every shape connected. Figures from the flow:
 
 ================================ ================= =================

@@ -82,9 +82,9 @@ cluster-f9,2026-12-24,7b6ab69,16,final,40.2,0.0,8.1,0,0,16053,97194,2026-12-24-e
 cluster-t1,2026-12-24,unhashed,16,final,31.8,0.0,8.5,0,0,16061,97134,2026-12-24-clock-trunk-trials.rst,"cluster-f9 with the trunk's nets held to M4-M6 in both routers; tap slews 61.2-72.8 ps (f9: 61.0-96.3); not merged"
 cluster-t2,2026-12-24,unhashed,16,final,30.2,0.0,8.0,0,0,16208,98838,2026-12-24-clock-trunk-trials.rst,"t1 with a 100 um trunk segment; only the two entry slews left; mean register arrival at SS +27.3 ps; not merged"
 cluster-t3,2026-12-24,unhashed,16,global route,-19.4,-601.9,-12.7,,,16120,98064,2026-12-24-clock-trunk-trials.rst,"t1 with the trunk's rule at 0.216 um (M4, M5) and 0.288 um (M6); taps balanced on an estimate blind to width; stopped at global route"
-cluster-t4,2026-12-24,unhashed,16,final,46.8,0.0,7.0,0,0,15836,96502,2026-12-24-clock-trunk-trials.rst,"t2 with entry rows and a pin buffer at the middle channel's west end (grid halo 1 um there, band columns removed from that channel); no clock-path slew; mean register arrival at SS 501.5 ps; branch clock-entry, not merged, no sign-off"
-slice-t1,2026-12-24,unhashed,16,final,12.9,0.0,6.7,0,0,12285,75921,2026-12-24-clock-trunk-trials.rst,"slice-f13 with its corridor columns on their M5 tracks (they stood 12 nm west); slice tree 13 ps deeper in this draw; branch clock-entry, no sign-off"
-cluster-t5,2026-12-24,unhashed,16,final,7.9,0.0,7.6,0,0,15581,98696,2026-12-24-clock-trunk-trials.rst,"cluster-t4 on slice-t1; mean register arrival at SS 526.6 ps in the flow's report; branch clock-entry, no sign-off"
+cluster-t4,2026-12-24,unhashed,16,final,46.8,0.0,7.0,0,0,15836,96502,2026-12-24-clock-trunk-trials.rst,"t2 with entry rows and a pin buffer at the middle channel's west end (grid halo 1 um there, band columns removed from that channel); no clock-path slew; mean register arrival at SS 501.5 ps; not merged, scripts not kept, no sign-off"
+slice-t1,2026-12-24,unhashed,16,final,12.9,0.0,6.7,0,0,12285,75921,2026-12-24-clock-trunk-trials.rst,"slice-f13 with its corridor columns on their M5 tracks (they stood 12 nm west); slice tree 13 ps deeper in this draw; scripts not kept, no sign-off"
+cluster-t5,2026-12-24,unhashed,16,final,7.9,0.0,7.6,0,0,15581,98696,2026-12-24-clock-trunk-trials.rst,"cluster-t4 on slice-t1; mean register arrival at SS 526.6 ps in the flow's report; scripts not kept, no sign-off"
 slice-f14,2026-12-25,6d7d4de,16,final,5.7,0.0,7.8,0,0,12651,77101,2026-12-25-write-buffer-axi-reset.rst,"ten-entry write buffer with two drains; outline of RTL freeze, 63.6% starting utilization; ECO setup repair at 5 ps (-0.1 ps at 0 ps); first export stage's leaves up to 60.6 ps after the mean"
 cluster-f10,2026-12-25,6d7d4de,16,final,-47.7,-13215.2,8.2,0,0,16000,99511,2026-12-25-write-buffer-axi-reset.rst,"AXI4 valids forced low by core_rst_n, on slice-f14; column ends miss through the slice's exp_in setup arc (ten hold buffers); flow mean register arrival 551.7 ps at SS"
 slice-f15,2026-12-25,0cbf678,16,final,8.3,0.0,7.8,0,0,12564,76041,2026-12-25-write-buffer-axi-reset.rst,"slice-f14 with 1,075 surplus exp_in hold buffers listed for removal by the ECO; sign-off FAIL on port-register skew (62.0 ps at SS, first export stage)"
