@@ -1087,10 +1087,28 @@ module vbw_slice_tb;
       fail($sformatf("COMMAND reads %h", rdata));
   endtask
 
-  task automatic run_same_bank();
-    logic [25:0] key;
+  // Uniform rewrites rotating over all four banks, sixteen blocks in each. A record can drain only in a cycle
+  // in which the lookup reads another bank, so a lost drain slot shows as a lower rate.
+  task automatic four_bank_rewrites(string label);
     longint window_quads;
     int rate;
+    for (int i = 0; i < 64; i++)
+      push(rotation_block(8 + i / 16, i % 16), AIM_FRONT_FULL);
+    wait_pipeline_idle();
+    for (int i = 0; i < 1400; i++)
+      push(rotation_block(8 + (i / 16) % 4, i % 16), AIM_FRONT_FULL);
+    wait_cycles(200);
+    window_quads = quads_sent;
+    wait_cycles(1000);
+    rate = int'(quads_sent - window_quads);
+    wait_sent();
+    $display("%s: %0d quads in 1000 cycles", label, rate);
+    if (rate < summary_rate_goal)
+      fail($sformatf("%s took %0d quads in 1000 cycles, goal %0d", label, rate, summary_rate_goal));
+  endtask
+
+  task automatic run_same_bank();
+    logic [25:0] key;
     memory_timing(80, 3, 10, 3, 10, 10);
     export_mode = 1;
     startup();
@@ -1110,21 +1128,7 @@ module vbw_slice_tb;
     wait_sent();
     command(32'd1, "same-bank runs");
 
-    // Uniform rewrites rotating over all four banks, sixteen blocks in each. A record can drain only in a cycle
-    // in which the lookup reads another bank, so a lost drain slot shows as a lower rate.
-    for (int i = 0; i < 64; i++)
-      push(rotation_block(8 + i / 16, i % 16), AIM_FRONT_FULL);
-    wait_pipeline_idle();
-    for (int i = 0; i < 1400; i++)
-      push(rotation_block(8 + (i / 16) % 4, i % 16), AIM_FRONT_FULL);
-    wait_cycles(200);
-    window_quads = quads_sent;
-    wait_cycles(1000);
-    rate = int'(quads_sent - window_quads);
-    wait_sent();
-    $display("four-bank rewrites: %0d quads in 1000 cycles", rate);
-    if (rate < summary_rate_goal)
-      fail($sformatf("four-bank rewrites took %0d quads in 1000 cycles, goal %0d", rate, summary_rate_goal));
+    four_bank_rewrites("four-bank rewrites");
 
     // One block, uniform rewrites and then per-sample merges
     key = tile_block(5, 3, 3);
