@@ -64,7 +64,8 @@
       "+test=misses +seed=1",
       "+test=flush +seed=1",
       "+test=reset +seed=1",
-      "+test=evictions +seed=1"
+      "+test=evictions +seed=1",
+      "+test=write_buffer +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

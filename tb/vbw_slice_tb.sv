@@ -1597,6 +1597,112 @@ module vbw_slice_tb;
                        filled[25:13], row[64*s+32 +: 32]));
   endtask
 
+  // Write buffer. The eviction rounds come first, while the eviction pointer still stands at entry 0.
+  task automatic run_write_buffer();
+    memory_timing(80, 3, 10, 3, 10, 10);
+    export_mode = 1;
+    startup();
+    eviction_behind_buffer();
+    command(32'd2, "invalidate after the eviction rounds");
+    for (int round = 0; round < 6; round++)
+      replace_meets_drain(round);
+    reservations_given_back();
+    final_check("write buffer");
+  endtask
+
+  // All 256 entries are taken, and each round gives the owner of the entry at the eviction pointer a
+  // per-sample quad that lowers its min_depth. An allocation right behind it misses for want of an entry, so
+  // the eviction takes that owner while its new record may still be in the write buffer. Five refined blocks of
+  // the same bank pair go round before it, so their records fill the lower slots and drain first.
+  task automatic eviction_behind_buffer();
+    localparam int ROUNDS = 24;
+    localparam int TURN = 5;
+    logic [25:0] owners[ENTRIES];
+    logic [25:0] takers[ROUNDS];
+    int step;
+
+    // Owners of entries 0 to 28 in bank 1, the rest in bank 2
+    for (int i = 0; i < ENTRIES; i++)
+      owners[i] = key_from_index(i < ROUNDS + TURN ? 10'h100 + 10'(i) : 10'h200 + 10'(i), 16'h0357);
+    for (int r = 0; r < ROUNDS; r++)
+      takers[r] = key_from_index(10'h100 + 10'(200 + r), 16'h0246);
+    for (int r = 0; r < ROUNDS; r++)
+      push(takers[r], AIM_FRONT_FULL);
+    for (int i = 0; i < ENTRIES; i++)
+      push(owners[i], AIM_PARTIAL);
+    wait_pipeline_idle();
+    expect_word(WORD_ENTRIES_USED, ENTRIES, "ENTRIES_USED", "eviction rounds");
+
+    step = 0;
+    for (int r = 0; r < ROUNDS; r++) begin
+      for (int i = 0; i < 20; i++) begin
+        push(owners[ROUNDS + step % TURN], AIM_PARTIAL);
+        step++;
+      end
+      push_quad(owners[r], 16'h000F, 32'h0100_0000 - 32'(r), 32'h0000_0E00 + 32'(r));
+      push(takers[r], AIM_PARTIAL);
+
+      // These quads hold Q2 on bank 1 until the miss, so no record of the pair drains before it
+      for (int i = 0; i < 4; i++) begin
+        push(owners[ROUNDS + step % TURN], AIM_PARTIAL);
+        step++;
+      end
+      wait_pipeline_idle();
+    end
+    command(32'd1, "eviction rounds");
+    check_counters("eviction rounds");
+  endtask
+
+  // Four blocks of bank 0 in turn keep replacing their own records in the write buffer. Every sixth quad reads
+  // bank 2 instead, which lets the lowest record of banks 0 and 1 drain, often in the cycle in which the next
+  // record of its index arrives. The 64 blocks of bank 0 that follow fill the buffer, where a free count that
+  // runs high would admit a record with no entry left for it.
+  task automatic replace_meets_drain(int round);
+    logic [25:0] turn[4];
+    logic [25:0] other[4];
+    for (int k = 0; k < 4; k++) begin
+      turn[k] = tile_block(1, 2 * k, 0);
+      other[k] = tile_block(1, 2 * k, 1);
+    end
+    for (int i = 0; i < 600; i++) begin
+      if (i % 6 == 5)
+        push(other[(i / 6) % 4], rng.chance(70) ? AIM_FRONT_FULL : AIM_BEHIND);
+      else
+        push(turn[(i - i / 6) % 4], rng.chance(70) ? AIM_FRONT_FULL : AIM_BEHIND);
+    end
+    for (int i = 0; i < 400; i++)
+      push(tile_block(2 + rng.range(0, 3), 2 * rng.range(0, 3), 2 * rng.range(0, 3)), random_aim());
+    wait_sent();
+    command(32'd1, $sformatf("replace meets drain %0d", round));
+  endtask
+
+  // A replace and a miss flush give their reservations back. An entry lost either way leaves Q1 waiting with
+  // a free entry in the buffer, which shows first as a lower rate and at last as a slice that takes no quad.
+  task automatic reservations_given_back();
+    logic [25:0] turn[4];
+    logic [25:0] group[3];
+    logic [9:0] index;
+
+    // Uniform rewrites of four blocks of one bank, each replacing the record of its previous quad
+    for (int k = 0; k < 4; k++)
+      turn[k] = tile_block(6, 2 * k, 0);
+    for (int i = 0; i < 800; i++)
+      push(turn[i % 4], AIM_FRONT_FULL);
+    wait_sent();
+    four_bank_rewrites("four-bank rewrites after replaces");
+
+    // Blocks that share a cache index evict each other while Q2 to Q4 hold quads
+    for (int set = 0; set < 4; set++) begin
+      index = 10'(rng.next32());
+      for (int t = 0; t < 3; t++)
+        group[t] = key_from_index(index, 16'(rng.next32()));
+      for (int i = 0; i < 50; i++)
+        push(group[rng.range(0, 2)], random_aim());
+    end
+    wait_sent();
+    four_bank_rewrites("four-bank rewrites after misses");
+  endtask
+
   task automatic wait_first_credit();
     longint start;
     start = cycle;
@@ -1644,6 +1750,7 @@ module vbw_slice_tb;
       "flush": run_flush();
       "reset": run_reset();
       "evictions": run_evictions();
+      "write_buffer": run_write_buffer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
