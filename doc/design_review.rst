@@ -329,7 +329,8 @@ that layout's netlist and parasitics without derates.
        buffered entry would lose one entry for good and, repeated, stop Q1.
      - high as written
      - The plan now returns it at Q5, as the RTL's free count does.
-     - both benches' rate checks on streams that revisit blocks (run test=same_bank at the slice)
+     - both benches' rate checks on streams that revisit blocks (runs test=same_bank and
+       test=write_buffer at the slice)
    * - DR-32
      - The plan said only a tag miss waits for an empty write buffer, so a command's sweep or a
        no-free-entry eviction could meet a drain on one bank, or see a buffered record drain over
@@ -337,7 +338,8 @@ that layout's netlist and parasitics without derates.
      - medium
      - Every job of the miss unit waits until Q5, the row stages and the write buffer are empty,
        as the RTL does; the plan now says so for commands and no-free-entry evictions.
-     - slice bench runs test=flush and test=evictions
+     - slice bench runs test=flush and test=evictions, and test=write_buffer for the
+       no-free-entry eviction
    * - DR-33
      - The plan's Q1 hold named a differing tag but not an invalid record whose tag matches (tag 0
        after a clear), so Q1 could reserve in a miss cycle and the free count drift.
