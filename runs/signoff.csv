@@ -1,22 +1,26 @@
 name,figure,value
-vbw_cluster,bench_cycles,15017
+vbw_cluster,bench_cycles,35946
 vbw_cluster,bench_peak_from_ns,1672.89
 vbw_cluster,bench_peak_to_ns,1854.39
 vbw_cluster,bench_quads_per_kcycle,998
+vbw_cluster,bench_quads_per_kcycle_one_bank,522
+vbw_cluster,bench_quads_per_kcycle_random,999
+vbw_cluster,bench_quads_per_kcycle_rotating,998
+vbw_cluster,bench_quads_per_kcycle_two_banks,883
 vbw_cluster,bench_refine_quads_per_kcycle,500
-vbw_cluster,cell_area_um2,16052.6
+vbw_cluster,cell_area_um2,16237.8
 vbw_cluster,core_area_um2,449762
 vbw_cluster,die_area_um2,458508
-vbw_cluster,excepted_endpoints,862
-vbw_cluster,exceptions,11
-vbw_cluster,hold_slack_ns,0.007918
+vbw_cluster,excepted_endpoints,880
+vbw_cluster,exceptions,12
+vbw_cluster,hold_slack_ns,0.008352
 vbw_cluster,max_delays_ns,12.709
 vbw_cluster,period_ns,0.709
-vbw_cluster,power_mw,803.977
-vbw_cluster,setup_slack_ns,0.037316
-vbw_cluster,synth_cells,49341
+vbw_cluster,power_mw,802.037
+vbw_cluster,setup_slack_ns,0.006283
+vbw_cluster,synth_cells,49427
 vbw_cluster,timed_endpoints,103942
-vbw_cluster,wire_length_um,2.2839e+06
+vbw_cluster,wire_length_um,2.29241e+06
 vbw_slice,bench_cycles,10666
 vbw_slice,bench_peak_from_ns,1697.7
 vbw_slice,bench_peak_to_ns,1879.2
