@@ -384,8 +384,8 @@ each ``quad_credit`` pulse and falls by one for each quad sent. The slice's inpu
 entries (QUAD_CREDITS), and the slice returns a credit when a quad leaves the FIFO. After its
 reset a slice first clears its summary banks (256 cycles) and then returns its 16 initial credits,
 one a cycle. A slice that samples its ``core_rst_n`` high at core edge n drives its first credit
-pulse so that it is sampled at edge n + 259 (measured in simulation). The link has r + 1 registers in each direction for a slice in row r,
-which adds latency and nothing else.
+pulse so that it is sampled at edge n + 258 (measured in simulation). The link has r + 1
+registers in each direction for a slice in row r, which adds latency and nothing else.
 
 Memory link
 -----------
@@ -863,8 +863,8 @@ Resets and errors
        the pin cuts in its first cycle has no effect, and one cut later takes effect. The first
        core-register access after the reset waits until an open one is done.
    * - AXI4 traffic when a core reset starts
-     - Abandoned, with ``axi_bready`` and ``axi_rready`` 0 during the reset. The L2 side shares the
-       reset, and the cached records are lost with it.
+     - Abandoned (see AXI4 usage for the edges of ``axi_bready`` and ``axi_rready``). The L2 side
+       shares the reset, and the cached records are lost with it.
    * - AXI4 error response
      - STATUS.axi_error is set and ERROR_ADDR keeps the first failing address. The data is used and
        the write counts as completed.

@@ -684,13 +684,14 @@ A core reset alone does the following.
   buffer that follows the reset one row south, so it is low before the buffer enters reset. Quads taken until then are lost with the rest of the traffic. It stays 0 until all
   slices have returned their initial credits.
 * Quads in flight, misses and write-backs are lost, and the cached records with them. The AXI4
-  port returns to idle with ``axi_bready`` and ``axi_rready`` low during the reset, and its L2 side
-  shares the reset as ARESETn. ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` are 0 while the
-  pin is low, forced by the pin itself, because their registers reset only with the spine.
+  port returns to idle, and its L2 side shares the reset as ARESETn. The edges of ``axi_bready``
+  and ``axi_rready`` are given in *Modillion-VBW ports and registers*, section AXI4 usage.
+  ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` are 0 while the pin is low, forced by the
+  pin itself, because their registers reset only with the spine.
 * Core-domain registers and counters return to their reset values.
 * Each slice writes zeros (invalid) to all 256 addresses of its four banks, the banks in parallel,
   and only then returns its 16 initial credits, one a cycle. Measured in simulation, a slice that
-  samples its pin high at core edge n has its first credit sampled at edge n + 259. A command is
+  samples its pin high at core edge n has its first credit sampled at edge n + 258. A command is
   held off until all slices have finished. Without the clear, a stale refined record could merge
   into an entry that the fresh free map hands out again.
 * The row slot parity restarts, so the first cycle after the reset is even.
@@ -701,7 +702,7 @@ A core reset alone does the following.
 * The export bus keeps its 8-cycle latency, because its pipe has no reset.
 
 From these figures, a row-0 slice leaves reset 24 cycles after the pin rises and returns its last
-credit 259 + 15 cycles later, and a row-3 slice is about as late because its credits pass four
+credit 258 + 15 cycles later, and a row-3 slice is about as late because its credits pass four
 link registers. So ``quad_ready`` rises about 300 core cycles (213 ns) after ``core_rst_n`` rises.
 This figure is derived, not measured.
 
