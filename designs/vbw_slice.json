@@ -65,7 +65,8 @@
       "+test=flush +seed=1",
       "+test=reset +seed=1",
       "+test=evictions +seed=1",
-      "+test=write_buffer +seed=1"
+      "+test=write_buffer +seed=1",
+      "+test=status +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

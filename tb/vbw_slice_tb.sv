@@ -10,6 +10,9 @@ module vbw_slice_tb;
   localparam int VISIBILITY_CYCLES = 8;
   localparam int EXPORT_STAGES = 2;
   localparam int ACTIVITY_WINDOW = 256;
+  // A STATUS read answered at n + 2 shows the slice as it was at edge n or earlier. How much earlier is
+  // not specified, so the busy checks allow this many cycles.
+  localparam int STATUS_LAG = 8;
   // Rate goals per 1,000 cycles
   // At 8 lanes every quad takes two cycles and a per-sample quad four, so the project's 8-lane
   // build passes +lanes=8 and the goals halve.
@@ -133,6 +136,9 @@ module vbw_slice_tb;
   bit         clear_window;
   longint     first_credit_edge;
   longint     first_quad_after_reset_edge;
+  longint     quad_hold_until;
+  longint     last_quad_edge;
+  outcome_e   last_quad_outcome;
 
   // Memory link state
   typedef struct {
@@ -203,6 +209,11 @@ module vbw_slice_tb;
   logic [31:0] reg_result;
   bit          status_after_reset;
   bit          status_after_reset_pending;
+  longint      timed_read_edge;
+  bit          timed_read_pending;
+  bit          timed_read_done;
+  longint      timed_answer_edge;
+  logic [31:0] timed_value;
 
   // Export bus state
   int          export_mode;
@@ -252,6 +263,8 @@ module vbw_slice_tb;
     clear_window = 0;
     first_credit_edge = -1;
     first_quad_after_reset_edge = -1;
+    quad_hold_until = 0;
+    last_quad_edge = -1;
     slice_mem_credits = MEM_CREDITS;
     mem_credit_returning = 0;
     burst_open = 0;
@@ -269,6 +282,9 @@ module vbw_slice_tb;
     reg_lost = 0;
     status_after_reset = 0;
     status_after_reset_pending = 0;
+    timed_read_edge = -1;
+    timed_read_pending = 0;
+    timed_read_done = 0;
     export_mode = 1;
     export_seen_valid = 0;
     export_valid_count = 0;
@@ -529,7 +545,7 @@ module vbw_slice_tb;
       // Quad sending
       if (quad_delay > 0) begin
         quad_delay--;
-      end else if (!quad_pause && quad_credits > 0 && quad_specs.size() > 0) begin
+      end else if (!quad_pause && cycle >= quad_hold_until && quad_credits > 0 && quad_specs.size() > 0) begin
         if (quad_specs[0].delay > 0) begin
           quad_delay = quad_specs[0].delay - 1;
           quad_specs[0].delay = 0;
@@ -539,7 +555,8 @@ module vbw_slice_tb;
             q = spec.quad;
           else
             q = aim_quad(rng, spec.key, spec.aim, model.block(spec.key));
-          void'(model.apply(q));
+          last_quad_outcome = model.apply(q);
+          last_quad_edge = cycle;
           quad_valid <= 1'b1;
           quad_data <= q;
           quad_credits--;
@@ -615,9 +632,30 @@ module vbw_slice_tb;
             if (reg_rsp_rdata[0] !== 1'b1)
               fail($sformatf("STATUS read in the first cycle after reset gives %h, clearing bit not set",
                              reg_rsp_rdata));
+          end else if (timed_read_pending) begin
+            timed_read_pending = 0;
+            timed_read_done = 1;
+            timed_value = reg_rsp_rdata;
+            timed_answer_edge = cycle;
           end else begin
             reg_done = 1;
           end
+        end
+      end
+
+      // STATUS read that the slice samples exactly at timed_read_edge
+      if (timed_read_edge >= 0 && cycle == timed_read_edge - 1) begin
+        if (reg_busy || reg_request || status_after_reset_pending) begin
+          fail($sformatf("timed STATUS read for edge %0d met another register access", timed_read_edge));
+        end else begin
+          reg_req_valid <= 1'b1;
+          reg_req_write <= 1'b0;
+          reg_req_addr <= 5'(WORD_STATUS);
+          reg_req_wdata <= 32'd0;
+          reg_busy = 1;
+          active_write = 0;
+          active_word = WORD_STATUS;
+          timed_read_pending = 1;
         end
       end
       if (reg_request && !reg_busy && !status_after_reset_pending) begin
@@ -1711,6 +1749,105 @@ module vbw_slice_tb;
     four_bank_rewrites("four-bank rewrites after misses");
   endtask
 
+  // STATUS busy bit behind one lone quad
+  task automatic run_status();
+    logic [25:0] refined;
+    logic [25:0] uniform;
+    int arrival;
+    int row_last;
+    int uniform_last;
+    int step;
+    memory_timing(80, 3, 10, 3, 10, 10);
+    export_mode = 1;
+    startup();
+
+    // One refined block and one uniform block, both cached
+    refined = tile_block(2, 1, 1);
+    uniform = tile_block(2, 2, 1);
+    push_quad(refined, 16'hFFFF, 32'h8000_0000, 32'd1);
+    push_quad(refined, 16'h00FF, 32'h7000_0000, 32'd2);
+    push_quad(uniform, 16'hFFFF, 32'h8000_0000, 32'd3);
+    wait_pipeline_idle();
+
+    // Cycles from the edge at which the slice samples the quad. Pins, Q0, P1 to P6 and Q1 to Q4 take
+    // one each and P2 two at 8 lanes. A row quad reads at its Q5 cycle if that is even and writes 3
+    // cycles later (its second half 5 at 8 lanes), or one cycle later again from an odd Q5 cycle. A
+    // uniform rewrite leaves its record in the write buffer for one cycle.
+    arrival = lanes == 8 ? 13 : 12;
+    row_last = arrival + (lanes == 8 ? 5 : 3);
+    uniform_last = arrival + 1;
+
+    // Both slot parities, reads in the last four cycles that are busy at either parity
+    step = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int offset = row_last - 3; offset <= row_last; offset++) begin
+        busy_trial(refined, step[0] ? 16'h0F0F : 16'hF0F0, 32'h6000_0000 - 32'(step), 32'h0000_0500 + 32'(step),
+                   OUTCOME_PER_SAMPLE, parity, offset, row_last + 1, "per-sample quad");
+        step++;
+      end
+      for (int offset = uniform_last - 3; offset <= uniform_last; offset++) begin
+        busy_trial(uniform, 16'hFFFF, 32'h7000_0000 - 32'(step), 32'h0000_0500 + 32'(step), OUTCOME_UNIFORM,
+                   parity, offset, uniform_last, "uniform rewrite");
+        step++;
+      end
+    end
+    final_check("status");
+  endtask
+
+  // The slice samples the quad at edge start and a read at start + offset, where bit 2 must be 1. A read
+  // sampled STATUS_LAG + 1 cycles after the quad's latest busy cycle must find it 0.
+  task automatic busy_trial(logic [25:0] key, logic [15:0] mask, logic [31:0] z0, logic [31:0] prim_id,
+                            outcome_e outcome, int parity, int offset, int latest, string label);
+    longint start;
+    logic [31:0] status;
+    wait_pipeline_idle();
+
+    start = cycle + 4;
+    if (start[0] != parity[0])
+      start++;
+    quad_hold_until = start - 1;
+    push_quad(key, mask, z0, prim_id);
+
+    timed_status(start + offset, status);
+    if (last_quad_edge != start - 1)
+      fail($sformatf("%s: quad sent at edge %0d, planned for %0d", label, last_quad_edge, start - 1));
+    else if (last_quad_outcome != outcome)
+      fail($sformatf("%s: the model gives %s, the trial needs %s", label, outcome_name(last_quad_outcome),
+                     outcome_name(outcome)));
+    if (status[2] !== 1'b1)
+      fail($sformatf("%s: STATUS bit 2 is 0 in a read sampled %0d cycles after the quad (edge parity %0d), %s",
+                     label, offset, parity, "while the quad is still in a busy stage"));
+
+    timed_status(start + latest + STATUS_LAG + 1, status);
+    if (status[2] !== 1'b0)
+      fail($sformatf("%s: STATUS bit 2 is still 1 in a read sampled %0d cycles after the quad (edge parity %0d)",
+                     label, latest + STATUS_LAG + 1, parity));
+    quad_hold_until = 0;
+  endtask
+
+  task automatic timed_status(longint sample_edge, output logic [31:0] value);
+    value = 'x;
+    if (sample_edge < cycle + 3) begin
+      fail($sformatf("timed STATUS read for edge %0d set at cycle %0d", sample_edge, cycle));
+      return;
+    end
+    timed_read_done = 0;
+    timed_read_edge = sample_edge;
+    while (!timed_read_done) begin
+      @(posedge core_clk);
+      if (cycle > sample_edge + 40) begin
+        fail($sformatf("timed STATUS read sampled at edge %0d not answered", sample_edge));
+        break;
+      end
+    end
+    timed_read_edge = -1;
+    if (timed_read_done) begin
+      value = timed_value;
+      if (timed_answer_edge != sample_edge + 2)
+        fail($sformatf("STATUS read sampled at edge %0d answered at edge %0d", sample_edge, timed_answer_edge));
+    end
+  endtask
+
   task automatic wait_first_credit();
     longint start;
     start = cycle;
@@ -1759,6 +1896,7 @@ module vbw_slice_tb;
       "reset": run_reset();
       "evictions": run_evictions();
       "write_buffer": run_write_buffer();
+      "status": run_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
