@@ -95,8 +95,16 @@ Release bars
 ------------
 
 ``signoff run --release`` at the slice, on the same clone after its slice run, with its own output
-folder, ended ``SIGNOFF PASS vbw_slice`` with 29 checks passed, lock and record among them. The
-cluster's ``--release`` run, about four and a half hours, was not run.
+folder, ended ``SIGNOFF PASS vbw_slice`` with 29 checks passed, lock and record among them.
+
+The cluster's ``--release`` run was made later on the same clone and build, at ``-j 12`` with its
+own output folder, and read the slice's whole run of this release for its check of levels. It took
+4 h 12 min and ended::
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS vbw_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of the cluster's run above (setup +6.3 ps, hold +8.4 ps, 802.04 mW).
 
 Later commits
 -------------

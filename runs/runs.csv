@@ -91,4 +91,4 @@ slice-f15,2026-12-25,0cbf678,16,final,8.3,0.0,7.8,0,0,12564,76041,2026-12-25-wri
 cluster-f11,2026-12-25,0cbf678,16,final,-0.5,-0.5,8.4,0,0,16052,99954,2026-12-25-write-buffer-axi-reset.rst,"on slice-f15; column end exp_in_data[199] misses behind a cluster hold buffer with 52.2 ps of FF hold slack"
 cluster-f12,2026-12-25,2abd142,16,final,0.6,0.0,8.4,0,0,15979,99016,2026-12-25-write-buffer-axi-reset.rst,"cluster-f11 with 938 surplus column-end hold buffers taken out in the database; worst path axi_bvalid into u_mem_write.b_resp[0]; flow slews 15"
 slice-f16,2026-12-25,6d1537e,16,final,12.8,0.0,7.6,0,0,12612,76980,2026-12-25-write-buffer-axi-reset.rst,"slice-f15 with late port-register leaves moved up the tree and delayed (six leaves, nine BUFx4f); port registers -32.6 to +20.1 ps about the mean in the flow; SIGNOFF PASS, 28 checks (setup +18.1 ps, hold +7.4 ps, port skew 30.2 ps, IR 0.278%, 94.23 mW), again in release 1.1"
-cluster-f13,2026-12-25,6d1537e,16,final,4.6,0.0,8.7,0,0,16238,98775,2026-12-25-write-buffer-axi-reset.rst,"on slice-f16, built by the CI rehearsal of 6d1537e; 1,309 surplus column-end hold buffers removed; flat timing passes (setup +8.8 ps SS, hold +7.6 ps FF); SIGNOFF PASS in release 1.1 (make signoff at 839380d), 29 checks: setup +6.3 ps, hold +8.4 ps, port skew 26.4 ps, IR 1.824% VDD, 802.04 mW"
+cluster-f13,2026-12-25,6d1537e,16,final,4.6,0.0,8.7,0,0,16238,98775,2026-12-25-write-buffer-axi-reset.rst,"on slice-f16, built by the CI rehearsal of 6d1537e; 1,309 surplus column-end hold buffers removed; flat timing passes (setup +8.8 ps SS, hold +7.6 ps FF); SIGNOFF PASS in release 1.1 (make signoff at 839380d), 29 checks: setup +6.3 ps, hold +8.4 ps, port skew 26.4 ps, IR 1.824% VDD, 802.04 mW; --release run on the same build, 30 checks"
