@@ -115,3 +115,9 @@ additions (a raster-order stream over banks 0 and 1 for review row DR-29, and ru
 slice's bench, coverage and mutants passed in ``signoff run --only lock,design,bench,coverage,mutants``
 (bench 13 of 13, survivors 16 and 99 as before), and CI's rehearsal passed 22 of 22 checks in
 25 minutes beside this run.
+
+After that, commits up to 42fe803 correct two statements of the documents, add a run record for the
+row-stage wait of a no-entry eviction, and add the slice bench run ``test=status``. None of them
+changes a stage input. CI's rehearsal of 42fe803 passed 22 of 22 checks in 32 minutes beside the
+cluster's ``--release`` run (slice bench 14 of 14, survivors 16 and 99 at the slice and 27 and 111
+at the cluster) and built the same DEFs as this release at both levels.
